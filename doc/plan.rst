@@ -1,0 +1,475 @@
+Sogamoso-DFE specification
+==========================
+
+Sogamoso-DFE is the interleave calibration and range combiner of one lidar receiver group. It takes
+two 10-bit, 8-way time-interleaved converters at 4.5 GS/s, corrects each sub-ADC's static transfer
+error and sampling skew, and fuses the high-gain stream (converter A) with the low-gain stream
+(converter B, 1/16 of A's gain) into one 14-bit stream for the histogram engine. A background
+estimator keeps every correction coefficient up to date from live returns. The block is built flat
+as the level ``sogamoso_dfe`` in ASAP7 at 1.125 GHz. Ports and registers are specified in the
+interface document (doc/interface.rst). The estimator follows the channel equalization idea of
+"TI-ADC multi-channel mismatch estimation and calibration in ultra-high-speed optical signal
+acquisition system" (sections 2 and 4): every channel is pulled towards a common ideal instead of
+towards one physical reference channel.
+
+Data flow
+---------
+
+Each converter sends one word per cycle of its forwarded clock: four samples, sample 0 oldest, each
+a 10-bit code with an over-range flag. The eight sub-ADCs alternate over two words. A word with
+``adc_x_frame`` high carries sub-ADCs 0 to 3, the next one sub-ADCs 4 to 7. Lane ``j`` (0 to 3) of a
+converter therefore sees sub-ADC ``j`` on frame words and sub-ADC ``j+4`` on the others.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - function
+   * - ``conv_rx``
+     - 2
+     - dual-clock FIFO of 8 words of 45 bits, written straight from the port on the forwarded clock, Gray write pointer, FIFO read register in the core domain
+   * - ``stream_align``
+     - 1
+     - read-side start rule for both FIFOs, pairing state, overflow, underflow and frame checks
+   * - ``corr_lane``
+     - 8
+     - two table RAMs, piecewise-linear correction, step adders, pending updates, free-slot arbitration
+   * - ``deriv``
+     - 2
+     - fixed antisymmetric FIR differentiator over one converter's corrected stream
+   * - ``skew_corr``
+     - 8
+     - subtracts skew coefficient times derivative
+   * - ``fusion``
+     - 1
+     - ``ALIGN`` shift at its input, offset and gain-ratio scaling of B, blend across the knee, rounding and output packing (four slices)
+   * - ``gain_track``
+     - 1
+     - sign-error LMS of the gain ratio and of B's common offset, one-cycle accumulators (inside fusion)
+   * - ``lms_est``
+     - 1
+     - error statistics per sub-ADC, zero-sum decisions, pending-update posting, table init sequence
+   * - ``snapshot``
+     - 1
+     - ping-pong capture of raw words into two snapshot RAMs, host readback
+   * - ``reg_port``
+     - 1
+     - ``cfg_clk`` side of the register port, four-phase handshake into the core
+   * - ``reg_file``
+     - 1
+     - control and status registers, host access to tables, coefficients and snapshots
+   * - wrappers
+     -
+     - ``table_ram``, ``snap_ram``, ``clock_gate``, ``sync_bit``, ``reset_sync``
+
+The design parameter is ``DIFF_TAPS`` (odd, 5 to 11). It sets the differentiator length and so the
+number of future samples the lanes wait for. It is set to 7 (see Sizing).
+
+Number formats
+--------------
+
+* Codes are unsigned 10 bits. The segment of a code is ``code[9:4]`` and its fraction ``code[3:0]``.
+* Corrected samples, derivatives and skew-corrected samples are signed, with 4 fractional bits
+  (units of 1/16 code of their own converter). Shifts written ``>>>`` are arithmetic and round
+  towards minus infinity.
+* A table entry is 28 bits: ``offset`` in bits 15:0 (signed, 1/16 code, the corrected value at the
+  segment's first code) and ``slope`` in bits 27:16 (unsigned, 1.0 = 0x800).
+* Skew coefficients are signed 12 bits. The gain ratio is unsigned Q5.11 (16.0 = 0x8000). B's
+  offset is signed 12 bits in 1/16 B code.
+
+Correction
+----------
+
+For a sample with code ``c`` of sub-ADC ``s`` the lane reads entry ``c[9:4]`` of table ``s`` and
+forms::
+
+    y = offset + ((slope * c[3:0]) >>> 7)
+
+The ideal line is ``offset = 256 * segment`` and ``slope = 0x800``, which gives ``y = 16 * c``.
+
+Differentiator
+--------------
+
+The derivative of sample ``n`` uses the corrected samples of the same converter on both sides::
+
+    d[n] = sum over i = 1 .. H of C[i] * (y[n+i] - y[n-i]),   H = (DIFF_TAPS - 1) / 2
+
+.. list-table:: Differentiator coefficients and skew scaling
+   :header-rows: 1
+
+   * - ``DIFF_TAPS``
+     - ``C[1..H]``
+     - gain (``d`` per unit slope)
+     - ``SKEW_SHIFT``
+   * - 5
+     - 8, -1
+     - 12
+     - 17
+   * - 7
+     - 45, -9, 1
+     - 60
+     - 19
+   * - 9
+     - 672, -168, 32, -3
+     - 840
+     - 23
+   * - 11
+     - 2100, -600, 150, -25, 2
+     - 2520
+     - 24
+
+Samples of cycles without a valid word enter as 0. These are the maximally flat central-difference
+differentiators scaled to integers. The shift
+keeps one skew LSB near 1e-4 of a sample period (0.025 ps at 4.5 GS/s).
+
+Skew correction
+---------------
+
+With ``k`` the coefficient of the sample's sub-ADC::
+
+    z = y - ((k * d) >>> SKEW_SHIFT)
+
+A sub-ADC that samples late by ``t`` sample periods reads ``y + t * dy/dn``, so its coefficient
+settles near ``t * 2^SKEW_SHIFT / gain``.
+
+Fusion
+------
+
+Fusion pairs A sample ``n`` with B sample ``n - ALIGN`` (see Stream alignment). For each pair, with
+``zA`` and ``zB`` the skew-corrected samples::
+
+    sB    = ((zB - OFFSET_B) * GAIN_RATIO) >>> 11
+    w     = 64                                          if A's over-range flag is set
+          = clamp((zA - 16 * KNEE_LO) >>> KNEE_SHIFT, 0, 64)   otherwise
+    f     = zA + (((sB - zA) * w) >>> 6)
+    out   = clamp((f + 8) >>> 4, 0, 16383)
+
+``KNEE_HI`` is therefore ``KNEE_LO + 4 * 2^KNEE_SHIFT`` A codes. Each 16-bit output field is
+``{b_used, both_clipped, out[13:0]}``, where ``b_used`` is ``w != 0`` and ``both_clipped`` is the
+AND of the two over-range flags. Field 0 of ``hist_data`` is the oldest sample.
+
+Background estimation
+---------------------
+
+The estimator works on live returns, with no test tone. All statistics are taken after skew
+correction, so that the skew coefficients lie inside the loop that adapts them.
+
+Error and exclusion
+~~~~~~~~~~~~~~~~~~~
+
+The error of sample ``n`` is ``e = 2 z[n] - z[n-1] - z[n+1]``; only its sign is used. Neighbours
+``n-1`` and ``n+1`` come from other sub-ADCs, so a sub-ADC's mismatch shows in its own sign
+statistics. A sample is counted only if none of ``n-1``, ``n``, ``n+1`` has its over-range flag set
+or a code of 0 or 1023, and all three come from valid words. Clipped samples would otherwise give a
+fixed error (DR-8).
+
+Windows and counts
+~~~~~~~~~~~~~~~~~~
+
+Each converter has one segment pointer (0 to 63) and runs fixed-time windows of
+``2^WINDOW_LOG2`` core cycles. During a window, for each of its eight sub-ADCs ``s``:
+
+* ``hits[s]``: counted samples of ``s`` in the pointer's segment;
+* ``ofs[s]``: sum of ``sign(e)`` over those samples;
+* ``slp[s]``: sum of ``sign(e) * sign(c[3:0] - 8)`` over those samples;
+* ``skw_hits[s]`` and ``skw[s]``: counted samples of ``s`` in any segment, and the sum of
+  ``sign(e) * sign(d)`` over them.
+
+Counters saturate at 16 bits (signed for sums). The window ends after its fixed time, however few
+samples it saw, so a quiet segment never stalls the pointer.
+
+Zero-sum decision
+~~~~~~~~~~~~~~~~~
+
+For one field with counts ``x[0..7]``, sub-ADC ``s`` is *high* if at most three others have
+``x[j] >= x[s]`` and *low* if at most three others have ``x[j] <= x[s]``. The field is updated only if
+exactly four sub-ADCs are high and four are low, which fails when the fourth and fifth counts tie.
+The table fields are also skipped if any ``hits[s]`` is below ``MIN_HITS``, and the skew field if any
+``skw_hits[s]`` is below ``MIN_HITS``. Entries without evidence therefore stay as they are.
+
+.. list-table:: Step directions
+   :header-rows: 1
+
+   * - field
+     - high
+     - low
+     - reason
+   * - offset
+     - down by ``OFS_STEP``
+     - up
+     - a positive error means the entry reads high
+   * - slope
+     - down by ``SLOPE_STEP``
+     - up
+     - positive error at large fractions means the slope is too steep
+   * - skew
+     - up by ``SKEW_STEP``
+     - down
+     - the correction is subtracted, so a late sub-ADC needs a larger coefficient
+
+Four entries step up and four step down by the same amount, so the mean of a converter's eight
+tables and of its eight skew coefficients stays where it started (saturation aside). Curvature of a
+pulse is common to all eight sub-ADCs and cancels. The mean is the ideal reference channel when the
+tables start on the ideal line, which the table init command writes (DR-3).
+
+Posting and the pointer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of a window the decisions are posted as one pending update for each of the converter's
+eight tables (segment, offset direction, slope direction), and skew coefficients step at once.
+Counting is halted until all eight pending updates have been written; the pointer then moves to the
+next segment (63 wraps to 0) and a new window starts. A skipped field posts direction 0, which
+still writes the entry back unchanged.
+
+Gain ratio and B offset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair is in the overlap window when neither over-range flag is set, neither code is 0 or 1023,
+and ``OVL_LO <= zA >>> 4 < KNEE_LO``. Its error is ``e = zA - sB``. Pairs at or above ``OVL_MID`` are
+high-level pairs, the others low-level pairs. Two one-cycle accumulators run on the four slices::
+
+    ratio_acc  += (sum of sign(e) over high-level pairs) << GAIN_SHIFT     (32 bits, ratio = bits 31:16)
+    offset_acc -= (sum of sign(e) over low-level pairs)  << OFFSET_SHIFT   (28 bits, OFFSET_B = bits 27:16)
+
+Both saturate. A gain error shows in proportion to the level, an offset error of B as a constant,
+so the two loops separate them. With a single ratio loop, a common offset of B would be absorbed
+into the ratio and strong returns would be scaled wrongly.
+
+Table access slots
+------------------
+
+Each lane reads one of its two tables in every valid cycle, so each table is read every other
+cycle. A cycle in which the lane does not read a table is that table's free slot. When the lanes
+are idle, every cycle is a free slot.
+
+Every table has a step adder and one pending update. In the lane's read cycle the entry goes to the
+correction multiply and to the step adder. If the pending update names the segment just read, the
+stepped entry is written in the next cycle, which is the table's free slot, straight from the step
+adder into the RAM's write port, and the update clears. An update that sees no matching read within
+``LMS_TIMEOUT`` cycles of its posting is done through free slots: a read in one free slot, then the
+write in the next free slot two cycles later.
+
+.. list-table:: Free-slot priority, per table
+   :header-rows: 1
+
+   * - priority
+     - access
+   * - 1
+     - host write, or the table init write
+   * - 2
+     - estimator write (after a lane read or a free-slot read)
+   * - 3
+     - host read
+   * - 4
+     - estimator free-slot read after the time-out
+
+A loser keeps its request and tries again in the table's next free slot. An estimator write that
+loses to a host write stays pending and its step is re-applied to the entry read next, so a host
+write is never undone by an older step. A write happens only in a cycle in which the lane does not
+read that table (DR-9). The order of host and estimator writes to one entry follows from this
+priority and is specified in the interface document.
+
+Stream alignment and pairing
+----------------------------
+
+* Converter reset. A FIFO's write side counts words from its converter's reset. After the reset is
+  released it waits until it has seen ``adc_x_valid`` low, then writes every valid word, so word 0 is
+  the first valid word after a low one. Both converters raise valid on the same sample word after a
+  joint reset, which pairs the streams by the data rather than by synchronizer timing.
+* Core reset. After a core reset the read side waits until both synchronized write pointers have
+  advanced in two consecutive cycles. It then starts both reads at the same word index, two words
+  behind the lagging pointer. The write pointers are not reset by the core.
+* Pairing state. The core keeps a ``paired`` flag that no core reset touches. A converter entering
+  reset while the other is not in reset clears it, and both converters in reset at the same time set
+  it. FIFO overflow or underflow also clears it. ``hist_valid`` can rise only while ``paired`` is set,
+  so a lone converter reset, before, during or after a core reset, keeps the output off until both
+  converters are reset together.
+* Frame check. The frame bit of each stream must alternate from word to word. A word that breaks
+  this is a stream error: the lanes stop reading, ``hist_valid`` stays low and ``STREAM_ERR`` is set
+  until the next core reset.
+* ``ALIGN`` (-3 to +3). For ``ALIGN >= 0`` B is delayed by ``ALIGN`` samples, otherwise A by
+  ``-ALIGN``. The shift is done at fusion's input, after all per-sub-ADC correction, so it never moves
+  a sample to another sub-ADC's table or coefficient (DR-4).
+
+Pipeline and latency
+--------------------
+
+Cycle counts are core cycles. The FIFO read register drives the table address.
+
+.. list-table:: Latency at DIFF_TAPS = 7
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - port to FIFO read register: direct write, up to one cycle of phase, two-flop pointer synchronizer, one late resolution, one word of start margin
+     - 6
+   * - table read, correction multiply and offset add
+     - 2
+   * - differentiator (future samples, taps already present summed while waiting)
+     - 2
+   * - skew multiply and subtract
+     - 2
+   * - ``ALIGN`` shift (older samples of the delayed stream)
+     - 1
+   * - fusion: ratio multiply 2, blend 2, clamp and output register 1
+     - 5
+   * - total
+     - 18
+
+The differentiator waits ``ceil((3 + H) / 4)`` cycles for future samples and adds one more cycle,
+so ``DIFF_TAPS`` = 11 costs one cycle more (19). The latency of an output sample is counted from the
+port clock edge of the older of its two converter words to the ``core_clk`` edge that launches it.
+The limit is 20 cycles.
+
+Estimator pipeline: the sign of ``e`` is known one cycle after ``z`` (it needs ``z[n+1]``), counters
+update in the cycle after that. Ratio and offset accumulators update from the registered ``sB``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - source
+     - ``func`` period
+     - ``shift`` period
+     - domain
+   * - ``core_clk``
+     - lidar PLL, reference
+     - 0.888 ns
+     - 10 ns
+     - everything but the two below
+   * - ``adc_a_clk``, ``adc_b_clk``
+     - forwarded by converter A, B
+     - 0.888 ns
+     - 10 ns
+     - FIFO write side
+   * - ``cfg_clk``
+     - control fabric
+     - 8 ns
+     - 10 ns
+     - ``reg_port``
+
+The four clocks are asynchronous to each other. Crossings are the FIFO pointers and words, the
+register handshake (request and done levels through ``sync_bit``, held request fields and held read
+data as qualified data), the converter reset states into the core, and the four reset ports. Every
+crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``.
+
+Each domain has its own active-low reset port. ``reset_sync`` asserts asynchronously and releases
+after two flops, and its output then passes two plain flops of the domain. Resets therefore reach
+synchronous-reset flops and clock-gate enables synchronously, both on assertion and on release, and a
+mid-traffic reset can't leave a table write half done. Only the first two flops of each
+``reset_sync`` have an asynchronous reset, because ASAP7's scan flop has none. Every clock gate's
+enable includes its domain's reset (DR-6).
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - read side idle, pipelines and estimator cleared, registers to their reset values, ``hist_valid`` low; tables and snapshot RAMs keep their contents; ``paired`` and the write sides are untouched; a pending register request waits
+   * - ``adc_a_rst_n`` or ``adc_b_rst_n``
+     - that write side stops and re-arms; the core stops reading and drops ``hist_valid``; ``paired`` follows the pairing rule
+   * - ``cfg_rst_n``
+     - the ``cfg_clk`` side of the handshake returns to idle; the core finishes an access it has begun and its side returns to idle; no ``cfg_ack`` is given for that request
+
+In mode ``shift`` all four clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, the reset
+synchronizers are bypassed (the reset port drives the two plain flops) and clock gates are open.
+Corners are SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), with 5% OCV on cells and nets and 10% on
+the RAMs, whose views are typical only. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - size (um)
+     - wrapper
+   * - correction tables
+     - ``fakeram7_64x28``
+     - 16
+     - 14.63 x 6.00
+     - ``table_ram``
+   * - snapshot buffers
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.00
+     - ``snap_ram``
+
+Both are single-port RAMs with a registered read (218 ps access). The wrappers carry our own
+behavioural models, because the kit's are empty or OR the write data into the entry. A write cycle
+returns the old entry on the read port, and nothing in the design uses it.
+
+A snapshot word is one core cycle of raw data: bits 39:0 are A's four codes (sample 0 in bits 9:0),
+bits 79:40 B's four codes, bits 87:80 the over-range flags (A's samples 0 to 3, then B's), bit 88 A's
+frame bit and bit 89 B's frame bit. Bits 127:90 are zero, because the kit has no narrower 256-deep
+macro.
+
+Floorplan
+---------
+
+The die is 1.6 wide to 1 tall and the core is derived from it with margins in the same ratio. It is
+sized for 52% utilization at floorplan, counted as synthesized standard cells plus macros over the
+core area. The flow computes the size from the synthesized area.
+
+* West edge: converter pins and the FIFOs, A in the upper half and B in the lower half.
+* West part: the two snapshot RAMs stand upright (R0 and MY), face to face, with capture and readback
+  logic in the channel between them. Rotated, their M4 supply pins would run parallel to M5 and miss
+  the macro grid (DR-12).
+* Centre: the 16 tables in one column of eight face-to-face pairs, A lanes above B lanes. Each
+  pair's channel holds the lane's read-modify-write and correction logic.
+* East: differentiators and skew correction, then fusion and the output registers at the east edge.
+  ``reg_file`` and ``reg_port`` sit at the north-east under their pins.
+
+Signals route on M1 to M7. A third of the M7 tracks are kept for the SoC's laser-trigger and
+timestamp buses by north-south routing blockages of at most 30 um each, none over the table column.
+The grid has M1 and M2 rails, M5 and M6 stripes, macro grids, M7 straps only between the bands, and
+M8 and M9 straps that carry the supply pins (DR-11).
+
+Clock tree and skew schedule
+----------------------------
+
+``core_clk`` insertion delay is at most 350 ps at SS, and skew among flops outside the schedule at
+most 80 ps. Offsets are counted from the mean arrival of the unscheduled flops.
+
+.. list-table:: Skew schedule
+   :header-rows: 1
+
+   * - group
+     - offset
+     - reason
+   * - 16 table RAMs
+     - -60 ps
+     - read data feeds the correction multiply and the step adder; the address inputs have slack
+   * - 2 snapshot RAMs
+     - 0
+     - capture and readback are not critical
+   * - gain-ratio and B-offset accumulators
+     - 0
+     - one-cycle loops; an offset would only move their input and output paths
+   * - LMS counters and pending updates
+     - 0
+     - local loops
+
+Scan and clock gating
+---------------------
+
+Plain flops are replaced by scan flops (SDFH) after floorplan, and chains are stitched by location
+after global placement: 13 chains on ``core_clk`` and one each on ``adc_a_clk``, ``adc_b_clk`` and
+``cfg_clk``. Reset synchronizer flops stay off the chains. Clock gates (``ICGx1``, test enable from
+``scan_en``) gate three groups: the estimator counters, the snapshot capture register and the
+register file.
+
+Sizing
+------
+
+The cell count at ``DIFF_TAPS`` = 5, 7, 9 and 11 is recorded in the run table, and the setting
+nearest 50,000 placed cells is used.
