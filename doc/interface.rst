@@ -122,7 +122,9 @@ Histogram interface
 ``hist_valid`` is high on every cycle that carries four fused samples. It is low after reset, while
 the streams are not paired (``STATUS.PAIRED`` = 0), after a stream error and while either converter is
 in reset. Once running, ``hist_valid`` stays high every cycle at 4.5 GS/s. ``hist_data`` holds its
-last value while ``hist_valid`` is low.
+last value while ``hist_valid`` is low. When the core sees the pairing lost, a converter reset or a
+stream error, ``hist_valid`` falls within six core
+cycles. After a joint converter reset the read side starts again without a core reset.
 
 Register port
 -------------
@@ -256,7 +258,8 @@ Status bits:
 * ``PAIRED``: the pairing flag. It is not changed by a core reset.
 * ``RUNNING``: the read side has started and ``hist_valid`` is produced.
 * ``STREAM_ERR``: a frame bit failed to alternate since the last core reset.
-* ``FIFO_ERR``: a FIFO overflowed or underflowed since the last core reset.
+* ``FIFO_ERR``: a FIFO overflowed or underflowed since the last core reset. The read side counts
+  a fill (synchronized write count minus read pointer) of 0 or more than 5 as an error.
 * ``INIT_BUSY``: the table init sequence is running.
 * ``SNAP_READY``: a full buffer is readable; ``SNAP_BUFFER`` says which (0 ping, 1 pong).
 * ``SNAP_WAIT``: capture is paused because both buffers are full.

@@ -70,9 +70,10 @@ Number formats
 --------------
 
 * Codes are unsigned 10 bits. The segment of a code is ``code[9:4]`` and its fraction ``code[3:0]``.
-* Corrected samples, derivatives and skew-corrected samples are signed, with 4 fractional bits
-  (units of 1/16 code of their own converter). Shifts written ``>>>`` are arithmetic and round
-  towards minus infinity.
+* Corrected samples (17 bits), derivatives and skew-corrected samples (20 bits) are signed, with
+  4 fractional bits
+  (units of 1/16 code of their own converter). Every intermediate value is wide enough never to
+  wrap. Shifts written ``>>>`` are arithmetic and round towards minus infinity.
 * A table entry is 28 bits: ``offset`` in bits 15:0 (signed, 1/16 code, the corrected value at the
   segment's first code) and ``slope`` in bits 27:16 (unsigned, 1.0 = 0x800).
 * Skew coefficients are signed 12 bits. The gain ratio is unsigned Q5.11 (16.0 = 0x8000). B's
@@ -119,7 +120,8 @@ The derivative of sample ``n`` uses the corrected samples of the same converter 
      - 2520
      - 24
 
-Samples of cycles without a valid word enter as 0. These are the maximally flat central-difference
+Samples of cycles without a valid word enter as 0, with their flags clear. This also holds for the
+samples that the ``ALIGN`` shift takes from the cycle before a start. These are the maximally flat central-difference
 differentiators scaled to integers. The shift
 keeps one skew LSB near 1e-4 of a sample period (0.025 ps at 4.5 GS/s).
 
@@ -212,6 +214,14 @@ Four entries step up and four step down by the same amount, so the mean of a con
 tables and of its eight skew coefficients stays where it started (saturation aside). Curvature of a
 pulse is common to all eight sub-ADCs and cancels. The mean is the ideal reference channel when the
 tables start on the ideal line, which the table init command writes (DR-3).
+
+Enables
+~~~~~~~
+
+Windows, counts and the pointer always run. ``CTRL.TABLE_EN`` allows table postings, ``SKEW_EN``
+skew steps, ``GAIN_EN`` and ``OFFSET_EN`` the two accumulators. With ``TABLE_EN`` low nothing is
+posted and the pointer moves on at the end of each window. The datapath always uses the current
+tables and coefficients.
 
 Posting and the pointer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,7 +327,7 @@ Cycle counts are core cycles. The FIFO read register drives the table address.
    * - total
      - 18
 
-The differentiator waits ``ceil((3 + H) / 4)`` cycles for future samples and adds one more cycle,
+The differentiator waits ``floor((3 + H) / 4)`` cycles for future samples and adds one more cycle,
 so ``DIFF_TAPS`` = 11 costs one cycle more (19). The latency of an output sample is counted from the
 port clock edge of the older of its two converter words to the ``core_clk`` edge that launches it.
 The limit is 20 cycles.
