@@ -174,7 +174,8 @@ Each converter has one segment pointer (0 to 63) and runs fixed-time windows of
 
 * ``hits[s]``: counted samples of ``s`` in the pointer's segment;
 * ``ofs[s]``: sum of ``sign(e)`` over those samples;
-* ``slp[s]``: sum of ``sign(e) * sign(c[3:0] - 8)`` over those samples;
+* ``slp[s]``: sum of ``sign(e)``, negated where ``c[3]`` is 0, over those samples (the lower and upper
+  halves of a segment have eight fractions each, so the offset error does not leak into it);
 * ``skw_hits[s]`` and ``skw[s]``: counted samples of ``s`` in any segment, and the sum of
   ``sign(e) * sign(d)`` over them.
 

@@ -272,7 +272,7 @@ def run_converter(stream, settings, state=None):
     length = len(code)
     sub_adc = sub_adc_of(length)
     segment = code >> 4
-    slope_sign = np.sign((code & 15) - 8)
+    slope_sign = np.where(code & 8, 1, -1)
     diff_taps = settings.diff_taps
     half = settings.half_taps
 
