@@ -165,7 +165,7 @@ Reset values apply after a core reset.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5DFE0107
+     - 0x5DFE0105
      - bits 7:0 ``DIFF_TAPS``, bits 15:8 version 1, bits 31:16 0x5DFE
    * - 0x0001
      - ``CTRL``

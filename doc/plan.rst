@@ -64,7 +64,7 @@ converter therefore sees sub-ADC ``j`` on frame words and sub-ADC ``j+4`` on the
      - ``table_ram``, ``snap_ram``, ``clock_gate``, ``sync_bit``, ``reset_sync``
 
 The design parameter is ``DIFF_TAPS`` (odd, 5 to 11). It sets the differentiator length and so the
-number of future samples the lanes wait for. It is set to 7 (see Sizing).
+number of future samples the lanes wait for. It is set to 5 (see Sizing).
 
 Number formats
 --------------
@@ -482,5 +482,33 @@ register file.
 Sizing
 ------
 
-The cell count at ``DIFF_TAPS`` = 5, 7, 9 and 11 is recorded in the run table, and the setting
-nearest 50,000 placed cells is used.
+The block was planned at about 50,000 placed cells with a 7-tap differentiator. The first
+synthesis of the full RTL gave the counts below (Yosys in the flow, no ABC, SS libraries),
+so every setting lies well above the plan and ``DIFF_TAPS`` = 5, the nearest, is used. Nothing was
+added or removed to move the count. With ABC mapping the counts differ by under 2%.
+
+.. list-table:: Synthesized cells by differentiator length
+   :header-rows: 1
+
+   * - ``DIFF_TAPS``
+     - cells
+     - cell area (um2)
+     - flip-flops
+   * - 5
+     - 77,888
+     - 13,671
+     - 8,397
+   * - 7
+     - 85,631
+     - 14,590
+     - 8,563
+   * - 9
+     - 87,735
+     - 14,888
+     - 8,745
+   * - 11
+     - 97,079
+     - 16,047
+     - 9,356
+
+The figures come from run 001 of the run table (runs/README.rst).
