@@ -111,8 +111,10 @@ Converter interface
 -------------------
 
 Data is valid 80 to 400 ps after the rising edge of the forwarded clock at the pin. After a
-converter reset is released, the converter holds ``adc_x_valid`` low for at least one cycle, then
-sends valid words. After a joint reset both converters must raise valid on the same sample word, and
+converter reset is released, the converter holds ``adc_x_valid`` low for at least 8 cycles of its
+clock, then sends valid words. The block's own converter-side reset ends 4 to 5 cycles after the
+release, and the write side then waits for a low ``adc_x_valid``, so the first valid word after that
+is word 0 however the two reset synchronizers resolve. After a joint reset both converters must raise valid on the same sample word, and
 word ``m`` of A is then paired with word ``m`` of B. Once started, a converter sends a valid word every
 cycle. A gap in valid, a stopped clock or a lone converter reset underflows or unpairs the FIFOs.
 
@@ -141,7 +143,9 @@ The port is a four-phase handshake on ``cfg_clk``:
 
 An access takes about 8 ``cfg_clk`` cycles, and more for a table access while the lanes are busy
 (at most 3 core cycles to a free slot). ``cfg_ack`` is withheld while the core is in reset, and the
-request waits. A request made while ``cfg_rst_n`` is low is ignored, and no ``cfg_ack`` is given.
+request waits. Assertion of ``cfg_rst_n`` takes effect within 3 ``cfg_clk`` cycles, and release within
+5. A request made while the port is in reset is ignored, and no ``cfg_ack`` is given. The fabric
+raises its first request at least 8 ``cfg_clk`` cycles after ``cfg_rst_n`` rises.
 If ``cfg_rst_n`` is asserted during an access, the access may or may not take place in the core, and
 no acknowledge is given for it. If ``core_rst_n`` is asserted during an access, the request is
 served again after the core reset ends; a write is then done twice.

@@ -330,7 +330,8 @@ Cycle counts are core cycles. The FIFO read register drives the table address.
 
 The differentiator waits ``floor((3 + H) / 4)`` cycles for future samples and adds one more cycle,
 so ``DIFF_TAPS`` = 11 costs one cycle more (19). The latency of an output sample is counted from the
-port clock edge of the older of its two converter words to the ``core_clk`` edge that launches it.
+forwarded-clock edge at which the block captures the older of its two converter words to the
+``core_clk`` edge that launches it on ``hist_data``.
 The limit is 20 cycles.
 
 Estimator pipeline: the sign of ``e`` is known one cycle after ``z`` (it needs ``z[n+1]``), counters
