@@ -285,6 +285,7 @@ words the buffer is full and becomes readable if no other buffer is; capture goe
 buffer if it is empty, and waits otherwise. Writing ``COMMAND`` bit 1 releases the readable buffer,
 which becomes empty. If the other buffer is full by then, it becomes the readable one. Clearing
 ``SNAP_EN`` stops capture at once, and the active buffer restarts at word 0 when capture resumes.
+Clearing ``SNAP_EN`` does not empty a full buffer.
 Reads return 0 while no buffer is readable.
 
 Meeting rules
@@ -312,4 +313,4 @@ Meeting rules
    * - register request during core reset
      - waits, served after the reset
    * - register write to ``ALIGN``, ``KNEE``, ``GAIN_RATIO`` or ``OFFSET_B`` while running
-     - takes effect on the samples in the datapath at that cycle; the output is not stopped
+     - The write takes effect in the core between the rise of ``cfg_req`` and ``cfg_ack``, on the samples in the datapath at that cycle. Both fields of ``KNEE`` apply to the same samples. The output is not stopped.

@@ -213,7 +213,9 @@ The table fields are also skipped if any ``hits[s]`` is below ``MIN_HITS``, and 
 
 Four entries step up and four step down by the same amount, so the mean of a converter's eight
 tables and of its eight skew coefficients stays where it started (saturation aside). Curvature of a
-pulse is common to all eight sub-ADCs and cancels. The mean is the ideal reference channel when the
+pulse is common to all eight sub-ADCs and cancels, as long as returns arrive at random phase within
+the eight-sample interleave period. Returns locked to a multiple of eight samples give each
+sub-ADC its own bias, which the skew loop takes for skew. The mean is the ideal reference channel when the
 tables start on the ideal line, which the table init command writes (DR-3).
 
 Enables

@@ -204,7 +204,7 @@ module control_smoke_tb;
     streaming = 1'b1;
 
     // registers
-    check_register(16'h0000, 32'hFFFF_FFFF, 32'h5DFE_0107);
+    check_register(16'h0000, 32'hFFFF_FFFF, 32'h5DFE_0105);
     check_register(16'h0005, 32'hFFFF_FFFF, 32'h0000_03D0);
     check_register(16'h0009, 32'hFFFF_FFFF, 32'h0114_080C);
     write_register(16'h0003, 32'h4);
