@@ -8,6 +8,7 @@
   "rtl/snap_ram.sv",
   "rtl/conv_rx.sv",
   "rtl/stream_align.sv",
+  "rtl/prefix_adder.sv",
   "rtl/corr_lane.sv",
   "rtl/deriv.sv",
   "rtl/skew_corr.sv",
@@ -74,7 +75,17 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=collisions",
+   "+test=resets_core",
+   "+test=resets_converter",
+   "+test=clipping",
+   "+test=frame_errors",
+   "+test=register_port",
+   "+test=align",
+   "+test=fusion",
+   "+test=estimator",
+   "+test=snapshot"
   ]
  },
  "spec": "doc/plan.rst",

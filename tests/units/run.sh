@@ -46,16 +46,18 @@ for unit in "${units[@]}"; do
   case "$unit" in
     corr_lane)
       run_bench corr_lane build/units/corr_lane corr_lane_tb tests/units/corr_lane_tb.sv \
-        rtl/corr_lane.sv rtl/table_ram.sv rtl/models/fakeram7_64x28.sv ;;
+        rtl/corr_lane.sv rtl/prefix_adder.sv rtl/table_ram.sv rtl/models/fakeram7_64x28.sv ;;
     deriv|skew_corr)
       for taps in 5 7 9 11; do
         run_bench "$unit DIFF_TAPS=$taps" "build/units/$unit/taps_$taps" "${unit}_tb" -GDIFF_TAPS=$taps \
-          "tests/units/${unit}_tb.sv" "rtl/$unit.sv"
+          "tests/units/${unit}_tb.sv" "rtl/$unit.sv" rtl/prefix_adder.sv
       done ;;
     fusion)
-      run_bench fusion build/units/fusion fusion_tb tests/units/fusion_tb.sv rtl/fusion.sv rtl/gain_track.sv ;;
+      run_bench fusion build/units/fusion fusion_tb tests/units/fusion_tb.sv rtl/fusion.sv rtl/gain_track.sv \
+        rtl/prefix_adder.sv ;;
     gain_track)
-      run_bench gain_track build/units/gain_track gain_track_tb tests/units/gain_track_tb.sv rtl/gain_track.sv ;;
+      run_bench gain_track build/units/gain_track gain_track_tb tests/units/gain_track_tb.sv rtl/gain_track.sv \
+        rtl/prefix_adder.sv ;;
     stream_align)
       run_bench stream_align build/units/stream_align stream_align_tb tests/units/stream_align_tb.sv \
         rtl/stream_align.sv rtl/sync_bit.sv ;;
