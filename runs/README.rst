@@ -27,3 +27,67 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - -
      - 13,671 at 5 taps
      - 001-sizing.rst
+   * - 002
+     - not committed
+     - floorplan, development netlist
+     - -0.147
+     - -66.8
+     - -
+     - -
+     - -
+     - -
+     - 002-floorplan-repair.rst
+   * - 003
+     - not committed
+     - detailed placement (failed), development netlist
+     - -
+     - -
+     - -
+     - 0.10
+     - -
+     - -
+     - 003-endcaps-in-keepout.rst
+   * - 004
+     - not committed
+     - detailed placement, development netlist
+     - -0.261
+     - -130.8
+     - -0.004
+     - 0.10
+     - -
+     - 7,862
+     - 004-unconstrained-scan-inputs.rst
+   * - 005
+     - not committed
+     - early sign-off, development netlist
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 005-early-signoff-shift-budgets.rst
+   * - 006
+     - work tree before 547bf49
+     - detailed placement
+     - -0.278
+     - -261.2
+     - 0.000
+     - 0.10
+     - -
+     - 12,967
+     - 006-rtl-placed.rst
+   * - 007
+     - work tree after 1d4cc2d
+     - detailed placement
+     - +0.040
+     - 0.0
+     - -0.012
+     - 0.10
+     - -
+     - 11,283
+     - 007-rtl-replaced.rst
+
+Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
+before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
+-60 ps, and its hold figure is the worst over SS and FF.

@@ -1,0 +1,56 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = sogamoso_dfe
+export DESIGN_NICKNAME = sogamoso_dfe
+export PLATFORM = asap7
+
+# SOURCES
+# rtl/files.f holds one path a line, from the project's root.
+RTL_LIST ?= $(PROJECT_DIR)/rtl/files.f
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+# The flow times scan_en as a signal, so that the SE tree is buffered (see func.sdc).
+export FLOW_SCAN_EN_FREE = 1
+
+# LIBRARIES
+RAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(RAM_LEFS)
+export ADDITIONAL_LIBS = $(RAM_LIBS)
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS)
+
+# SYNTHESIS
+# The stock adder map and ABC's area script leave the multipliers far from 888 ps.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIER_SEPARATOR = .
+
+# FLOORPLAN
+# floorplan.py sizes the die from the synthesized area. Its floorplan.mk sets DIE_AREA and
+# CORE_AREA, and its floorplan.tcl gives the scripts the macro sites, halos and M7 bands.
+export FLOORPLAN_DIR = $(WORK_HOME)/floorplan/$(or $(FLOW_VARIANT),base)
+-include $(FLOORPLAN_DIR)/floorplan.mk
+# The floorplan's setup repair took over 20 minutes on 49,000 cells and gained 10 ps, so
+# synthesis buffers are removed instead and repair is left to the later stages.
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_constraints.tcl
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/report_place.tcl
