@@ -1,16 +1,31 @@
 SIGNOFF_CONFIG := signoff/sogamoso_dfe.toml
 FLOW := $(MAKE) -f flow/Makefile
-RESULTS := build/flow/results/asap7/sogamoso_dfe/base
-JOBS ?= 8
+CI_FLOW := $(MAKE) -j1 -f flow/Makefile FLOW_VARIANT=ci NUM_CORES=6 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_RESULTS := build/flow/results/asap7/sogamoso_dfe/ci
+JOBS ?= 6
 
-.PHONY: ci test-rtl bench units model-test synth floorplan place flow-ci early floorplan-check signoff clean
+.PHONY: ci ci-function ci-layout ci-model test-rtl bench units model-test synth floorplan place cts route finish signoff clean
 
 # CONTINUOUS INTEGRATION
-ci: test-rtl model-test units flow-ci early floorplan-check
+# The three groups share no files, so they run side by side: 6 threads each for the
+# sign-off function checks and the flow, the rest for the model and unit benches.
+ci:
+	$(MAKE) -j 3 ci-function ci-layout ci-model
 
-test-rtl:
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci-function
 
+# Placement in CI is neither timing- nor routability-driven: it only has to show the
+# constraints, macros and supplies, and the driven one takes over 20 minutes.
+ci-layout:
+	$(CI_FLOW) ci-flow
+	$(CI_FLOW) check-floorplan
+	$(CI_FLOW) check-floorplan-bad
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_RESULTS)/3_place.odb --out build/signoff/ci-early
+
+ci-model: model-test units
+
+# FUNCTION
 bench:
 	tests/run_bench.sh
 
@@ -23,16 +38,6 @@ model-test:
 # FLOW
 synth floorplan place cts route finish:
 	$(FLOW) $@
-
-flow-ci:
-	$(FLOW) ci-flow
-
-early: flow-ci
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
-
-floorplan-check: flow-ci
-	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
-	tests/cases/floorplan_bad.sh
 
 # SIGN-OFF
 signoff:

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work, by reading only, and again
 with a second set of cases after the specification was written. Each row gives the failing case as
-found, its severity, the fix now in the specification, and the test or run that covers it. Bench
-runs are named by their plusargs (``test=NAME``); model tests are in ``model/test_model.py``.
+found, its severity, the fix now in the specification, and the test or run that covers it. Bench runs are named by their ``+test`` plusarg, and model tests are in
+``model/test_model.py``.
 
 .. list-table::
    :header-rows: 1
@@ -19,99 +19,99 @@ runs are named by their plusargs (``test=NAME``); model tests are in ``model/tes
      - A lane's pending update named only a segment, so sub-ADC 2's step for segment 20 was written into table 6 when lane 2's non-frame sample hit segment 20 first, and a second post could overwrite the first.
      - high
      - one pending update per table, matched only in that table's read cycle and cleared by its write; no new post while one is pending
-     - bench ``test=collide``; unit test of ``corr_lane``
+     - bench ``collisions``; unit bench of ``corr_lane``
    * - DR-2
      - Error and derivative were taken before skew correction, so a coefficient never entered its own loop and ran to +2047.
      - high
      - error taken after skew correction
-     - model ``test_skew_converges``; bench ``test=estimate``
+     - model ``test_dr2_known_skew_settles``; bench ``estimator``
    * - DR-3
      - The neighbour reference is relative, so a common shift of all eight tables went unseen and pulse curvature stepped all eight tables of the peak segments down together.
      - high
      - one pointer per converter, zero-sum steps, tables started on the ideal line by the init command
-     - model ``test_mean_held``, ``test_tables_converge``
+     - model ``test_dr3_ideal_tables_hold_their_mean`` and ``test_dr3_mismatched_tables_converge``
    * - DR-4
      - ``ALIGN`` shifted samples between lanes before correction, so a lane read another sub-ADC's table.
      - medium
      - shift at fusion's input, limited to -3..+3
-     - bench ``test=align_pos``, ``test=align_neg``
+     - bench ``align`` (every value, table writes at +3 and -3)
    * - DR-5
      - The latency budget left out the ``ALIGN`` delay, the FIFO start margin and a late synchronizer resolution, reaching 21 cycles at 11 taps.
      - high
      - budget of 18 cycles at 7 taps with direct FIFO writes and the read register driving the table address
-     - latency assertion in every bench run; figure ``latency_cycles``; locked goal
+     - latency assertion in every bench run; figure ``latency_cycles`` (16.94 cycles in the workload run); locked goal
    * - DR-6
      - Synchronous resets never reached flops behind clock gates, so a register read just after reset returned the old value.
      - high
      - every clock gate's enable includes its domain's reset
-     - bench ``test=resets`` (every register read in the first cycle after a core reset); four-state reset simulation
+     - bench ``resets_core`` (every register read first after a core reset); the four-state reset simulation is not written yet
    * - DR-7
      - After a core reset the write sides restarted on their own synchronizers, so A's word m+2 could pair with B's word m+1; a lone converter reset left the pairing arbitrary.
      - high
      - write pointers survive a core reset, both reads restart at one index, a lone converter reset or FIFO error drops ``hist_valid`` until a joint reset
-     - bench ``test=resets`` with the release swept over one converter period
+     - bench ``resets_core`` and ``resets_converter``, release swept over one converter period in 8 steps
    * - DR-8
      - Clipped samples gave a fixed error, so segment 63 of every A table stepped down by over 100 LSB.
      - high
      - samples whose own or a neighbour's flag is set, or whose code is 0 or 1023, are not counted
-     - model ``test_clipping``; bench ``test=clip``
+     - model ``test_dr8_clipped_pulses``; bench ``clipping``
    * - DR-9
      - A stuck or repeated frame marker made a lane read one table on consecutive cycles, so an update write met a read and host accesses to those tables never finished.
      - medium
      - writes only in the table's free slot; a non-alternating frame is a stream error that idles the lanes
-     - bench ``test=frame``
+     - bench ``frame_errors``
    * - DR-10
      - The port could take a request still high in the cycle after ``cfg_ack`` as a second request.
      - medium
      - four-phase handshake
-     - bench ``test=regport``
+     - bench ``register_port``
    * - DR-11
      - Supply straps on M8 and M9 reached M6 only through vias on the reserved M7 tracks, and M6 under a 56 um band over the table column dropped 36 mV against 21 mV.
      - high
      - M7 straps only between bands of at most 30 um, none over the table column
-     - floorplan check; ``signoff`` ir
+     - floorplan check (bands, no M7 supply in a band); ``signoff`` ir not run yet
    * - DR-12
      - Rotated snapshot RAMs put their M4 supply pins parallel to M5, so the macro grid missed VSS.
      - medium
      - both snapshot RAMs upright (R0 and MY)
-     - floorplan check; ``signoff`` macros and grid
+     - floorplan check (orientation); ``signoff`` macros and grid not run yet
    * - DR-13
      - The 1.6 : 1 ratio was applied to the core, so any die margin over 0.9 um failed the outline.
      - medium
      - die set at 1.6 : 1, core derived with margins in the same ratio
-     - locked goal ``die_aspect``
+     - floorplan check; locked goal ``die_aspect``
    * - DR-14
      - Reset ports and the held read data had no crossing entries, so the crossing check had nothing to hold them to.
      - low
      - a reset entry for each reset port, ``cfg_rdata`` held data listed as qualified
-     - ``signoff`` crossings in both modes
+     - ``signoff`` crossings in both modes, not run yet
    * - DR-15
      - A lone converter reset cleared the pairing state, and a later core reset set it again, so misaligned A and B samples were output as valid.
      - high
      - the pairing flag is outside the core reset; only a joint converter reset sets it
-     - bench ``test=resets``
+     - bench ``resets_converter`` (lone A reset across a later core reset, lone B reset during a core reset)
    * - DR-16
      - Separate reset synchronizers could start A and B one word apart when both resets were released together, and ``ALIGN`` cannot reach 4 samples.
      - high
      - word 0 is defined by the data: each write side starts at the first valid word after a low one
-     - bench ``test=resets`` with the release swept over one converter period
+     - bench ``resets_core`` and ``resets_converter``, release swept over one converter period in 8 steps
    * - DR-17
      - In a quiet segment the rule stepped four tables down and four up with a fixed tie-break, and the time-out wrote these steps although no sample hit the segment.
      - high
      - fixed-time windows; no table step when any sub-ADC has fewer than ``MIN_HITS`` counted samples or the fourth and fifth counts tie
-     - model ``test_quiet_segment``; bench ``test=estimate``
+     - model ``test_quiet_segment_keeps_entries``; bench ``estimator`` (quiet scene, all 1024 entries read back)
    * - DR-18
      - Skew coefficients stepped with the tables' directions, so a late sub-ADC's coefficient moved away from its skew and diverged.
      - high
      - for skew the four highest counts step up
-     - model ``test_skew_direction``; bench ``test=estimate``
+     - model ``test_skew_steps_toward_injected_skew``; bench ``estimator``
    * - DR-19
      - The reset synchronizer's output asserted asynchronously into synchronous-reset flops and clock-gate enables, so a reset in mid-traffic could leave a table write half done.
      - medium
      - two plain flops after each reset synchronizer, so assertion and release are both synchronous
-     - bench ``test=resets``; ``signoff`` crossings
+     - bench ``resets_core`` (core reset in mid-traffic); ``signoff`` crossings, not run yet
    * - DR-20
      - A common offset of all eight B sub-ADCs was absorbed into the gain ratio, so strong returns were scaled wrongly.
      - medium
      - a separate B-offset loop on low-level overlap pairs, the ratio loop on high-level pairs
-     - model ``test_offset_b``; bench ``test=estimate``
+     - model ``test_common_b_offset_goes_to_offset_b``; bench ``estimator`` (3-code B offset)

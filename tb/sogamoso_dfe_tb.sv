@@ -212,7 +212,6 @@ module sogamoso_dfe_tb;
   int  marker_align = 0;
 
   function automatic int unsigned mix(input int unsigned value);
-    /* verilator no_inline_task */
     int unsigned v;
     v = value;
     v = v ^ (v >> 16);
@@ -224,7 +223,6 @@ module sogamoso_dfe_tb;
   endfunction
 
   function automatic real hash_uniform(input longint n, input int salt, input int unsigned key);
-    /* verilator no_inline_task */
     int unsigned h;
     h = mix(n[31:0] ^ mix(salt * 32'h9e3779b9 + key) ^ mix(n[63:32] + 32'h51ed27));
     return real'(longint'(h)) / 4294967296.0;
@@ -314,7 +312,6 @@ module sogamoso_dfe_tb;
   real         rec_time [2][DEPTH];
 
   function automatic int slot(input longint w);
-    /* verilator no_inline_task */
     return int'(w & (DEPTH - 1));
   endfunction
 
@@ -382,7 +379,6 @@ module sogamoso_dfe_tb;
   real         window_end = -1.0;
 
   function automatic logic [27:0] ideal_entry(input int e);
-    /* verilator no_inline_task */
     return {12'h800, 16'(256 * e)};
   endfunction
 
@@ -423,13 +419,11 @@ module sogamoso_dfe_tb;
   endfunction
 
   function automatic bit is_datapath(input logic [15:0] addr);
-    /* verilator no_inline_task */
     return addr == ALIGN_ADDR || addr == KNEE_ADDR || addr == GAIN_RATIO_ADDR || addr == OFFSET_B_ADDR ||
            (addr >= SKEW_ADDR && addr < SKEW_ADDR + 16) || (addr >= TABLE_ADDR && addr < TABLE_ADDR + 1024);
   endfunction
 
   function automatic int align_value(input logic [2:0] field);
-    /* verilator no_inline_task */
     int a;
     a = int'($signed(field));
     return (a < -3) ? -3 : a;
@@ -1004,12 +998,10 @@ module sogamoso_dfe_tb;
   endtask
 
   function automatic logic [31:0] lms_cfg(input int window_log2, input int min_hits, input int ofs_step, input int slope_step, input int skew_step);
-    /* verilator no_inline_task */
     return {4'd0, 4'(skew_step), 4'(slope_step), 4'(ofs_step), 8'(min_hits), 3'd0, 5'(window_log2)};
   endfunction
 
   function automatic logic [15:0] table_addr(input int t, input int e);
-    /* verilator no_inline_task */
     return TABLE_ADDR + 16'(64 * t + e);
   endfunction
 
@@ -1203,12 +1195,10 @@ module sogamoso_dfe_tb;
   endtask
 
   function automatic int offset_of(input logic [27:0] entry);
-    /* verilator no_inline_task */
     return int'($signed(entry[15:0]));
   endfunction
 
   function automatic int slope_of(input logic [27:0] entry);
-    /* verilator no_inline_task */
     return int'(entry[27:16]);
   endfunction
 
