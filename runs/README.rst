@@ -87,6 +87,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - -
      - 11,283
      - 007-rtl-replaced.rst
+   * - 008
+     - a11abf6
+     - detailed placement
+     - -0.0003
+     - -0.0003
+     - +0.0006
+     - 0.10
+     - -
+     - 10,456
+     - 008-rtl-placed.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
