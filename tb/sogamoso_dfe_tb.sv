@@ -43,6 +43,7 @@ module sogamoso_dfe_tb;
 
   localparam int SCENE_PULSES = 0;
   localparam int SCENE_LEVEL  = 1;
+  localparam int SCENE_RAMP   = 2;
 
   localparam int SB_OFF   = 0;
   localparam int SB_EXACT = 1;
@@ -203,6 +204,9 @@ module sogamoso_dfe_tb;
   real pulse_amp_max = 4000.0;
   real pulse_spacing = 32.0;
   real pulse_width = 2.5;
+  real ramp_low = 60.0;
+  real ramp_slope = 10.43;              // codes per sample
+  real ramp_samples = 85.0;
   real mis_gain [2][8];
   real mis_offset [2][8];
   real mis_skew [2][8];
@@ -258,6 +262,8 @@ module sogamoso_dfe_tb;
     real    arg;
     if (scene == SCENE_LEVEL)
       return level[x];
+    if (scene == SCENE_RAMP)
+      return ramp_low + ramp_slope * (t - ramp_samples * $floor(t / ramp_samples));
     v = base_level;
     k0 = longint'($floor(t / pulse_spacing));
     for (longint k = k0 - 2; k <= k0 + 2; k++) begin
@@ -304,6 +310,7 @@ module sogamoso_dfe_tb;
   // CONVERTERS
   longint      conv_word [2] = '{0, 0};
   longint      conv_start [2] = '{NEVER, NEVER};
+  bit          half_rate [2] = '{1'b0, 1'b0};   // valid on odd words only
   bit          frame_force_a [longint];
   bit          frame_force_b [longint];
   logic [43:0] rec_data [2][DEPTH];
@@ -324,7 +331,7 @@ module sogamoso_dfe_tb;
     real         launch_delay;
     conv_word[x] = conv_word[x] + 1;
     w = conv_word[x];
-    valid = (w >= conv_start[x]);
+    valid = (w >= conv_start[x]) && !(half_rate[x] && w[0] == 1'b0);
     frame = (w[0] == 1'b0);
     if (x == 0 && frame_force_a.exists(w))
       frame = frame_force_a[w];
@@ -554,6 +561,7 @@ module sogamoso_dfe_tb;
   int          sb_tails = 0;
   int          sb_short = 0;
   int          sb_mismatch_reports = 0;
+  longint      sb_last_word = -1;       // read word index of the last output word of a burst
   real         word_latency;
   real         worst_latency = 0.0;
   longint      latency_words = 0;
@@ -781,6 +789,7 @@ module sogamoso_dfe_tb;
               all_ok = 1'b0;
           if (all_ok) begin
             found = 1'b1;
+            sb_last_word = sb_r + obs_data.size() - 1;
             for (int j = 0; j < obs_data.size(); j++) begin
               void'(word_check(sb_r + j, obs_data[j], obs_time[j], sb_first, last, 1'b0));
               latency_assert(sb_r + j);
@@ -1104,6 +1113,30 @@ module sogamoso_dfe_tb;
     else adc_b_rst_n = 1'b1;
     #0.01;
     conv_start[x] = conv_word[x] + 8;
+  endtask
+
+  task automatic scan_release_reset();
+    longint first;
+    expect_running = 1'b0;
+    scan_mode = 1'b1;
+    adc_a_rst_n = 1'b0;
+    adc_b_rst_n = 1'b0;
+    conv_start[0] = NEVER;
+    conv_start[1] = NEVER;
+    #10.0;
+
+    // Release just after a converter edge
+    @(posedge adc_a_clk);
+    #0.05;
+    adc_a_rst_n = 1'b1;
+    adc_b_rst_n = 1'b1;
+    first = ((conv_word[0] > conv_word[1]) ? conv_word[0] : conv_word[1]) + 3;
+    if (first > conv_word[0] + 4 || first > conv_word[1] + 4)
+      fail($sformatf("converter words %0d and %0d too far apart for the scan release", conv_word[0], conv_word[1]));
+    conv_start[0] = first;
+    conv_start[1] = first;
+    repeat (20) @(posedge core_clk);
+    scan_mode = 1'b0;
   endtask
 
   task automatic bring_up(input real phase_a, input real phase_b);
@@ -1646,6 +1679,32 @@ module sogamoso_dfe_tb;
     expect_status(32'h0F, 32'h03, "STATUS after recovery from the gap");
     pass("valid gap: FIFO_ERR set, output off until joint reset, cleared by core reset");
 
+    // Converter A advancing every other word never meets the start rule
+    wait_ns(300.0);
+    expect_running = 1'b0;
+    half_rate[0] = 1'b1;
+    joint_converter_reset(10.0, 0.2, 0.0, 0.0);
+    repeat (20) @(negedge core_clk);
+    forbid_valid = 1'b1;
+    forbid_reported = 1'b0;
+    wait_ns(800.0);
+    expect_status(32'h0B, 32'h01, "converter A valid on every other word");
+    forbid_valid = 1'b0;
+    half_rate[0] = 1'b0;
+    joint_converter_reset(10.0, 0.2, 0.0, 0.0);
+    wait_running(3000.0, "after converter A returned to full rate");
+    expect_status(32'h0F, 32'h03, "after converter A returned to full rate");
+    pass("start rule: converter A valid on every other word kept the read side idle and paired, no FIFO error");
+
+    // With scan_mode set the reset ports drive the two retiming flops directly, so the converter
+    // resets end two edges after release. Valid is then held low for two words only, which the
+    // four-edge functional release would miss.
+    wait_ns(300.0);
+    scan_release_reset();
+    wait_running(3000.0, "joint reset in scan mode with valid low for two words");
+    expect_status(32'h0F, 32'h03, "after joint reset in scan mode");
+    pass("scan_mode 1, scan_en 0: converter resets bypass their synchronizers, short valid-low start paired");
+
     // Joint reset release swept over one converter period, converter A phase stepped each time
     for (int step = 0; step < 8; step++) begin
       wait_ns(150.0);
@@ -1687,6 +1746,20 @@ module sogamoso_dfe_tb;
     expect_status(32'h07, 32'h03, "STREAM_ERR cleared by core reset");
   endtask
 
+  function automatic longint first_break(input int x, input longint from);
+    for (longint i = from; i <= conv_word[x]; i++)
+      if (rec_frame[x][slot(i)] == rec_frame[x][slot(i - 1)])
+        return i;
+    return NEVER;
+  endfunction
+
+  // The word that breaks the alternation and every later one must stay off hist_data. Words
+  // still in the pipeline may be dropped as hist_valid falls.
+  task automatic check_last_word(input longint broken, input string what);
+    if (sb_last_word >= broken || sb_last_word < broken - 8)
+      fail($sformatf("%s: last output word is read word %0d, frame broken at word %0d", what, sb_last_word, broken));
+  endtask
+
   task automatic test_frame_errors();
     longint w;
     scene = SCENE_PULSES;
@@ -1703,6 +1776,7 @@ module sogamoso_dfe_tb;
     for (longint i = w; i < w + 6; i++)
       frame_force_a[i] = 1'b1;
     stream_error_checks("frame of A stuck high");
+    check_last_word(first_break(0, w), "frame of A stuck high");
     pass("stuck frame of A: hist_valid off, STREAM_ERR set, register port and tables served");
 
     // Frame marker of B doubled
@@ -1713,6 +1787,7 @@ module sogamoso_dfe_tb;
       w++;
     frame_force_b[w] = 1'b1;
     stream_error_checks("frame of B doubled");
+    check_last_word(first_break(1, w), "frame of B doubled");
     pass("doubled frame of B: hist_valid off, STREAM_ERR set, register port and tables served");
 
     // Frame marker of A stuck low
@@ -1722,6 +1797,7 @@ module sogamoso_dfe_tb;
     for (longint i = w; i < w + 5; i++)
       frame_force_a[i] = 1'b0;
     stream_error_checks("frame of A stuck low");
+    check_last_word(first_break(0, w), "frame of A stuck low");
     pass("stuck-low frame of A: hist_valid off, STREAM_ERR set, register port and tables served");
   endtask
 
@@ -1794,13 +1870,16 @@ module sogamoso_dfe_tb;
       reg_write(table_addr(t, 1), {4'd0, 12'h500, 16'(-3000 + 100 * t)});
     for (int t = 8; t < 16; t++)
       reg_write(table_addr(t, 63), {4'd0, 12'hFFF, 16'h7E00});
+    // Every coefficient is large, so that the low derivative bits of each lane reach the output
+    for (int s = 0; s < 16; s++)
+      reg_write(SKEW_ADDR + 16'(s), (s % 2 == 0) ? 32'(12'h7FF - 12'(97 * s)) : 32'(12'h800 + 12'(89 * s)));
     reg_write(SKEW_ADDR + 16'd2, 32'h7FF);
     reg_write(SKEW_ADDR + 16'd6, 32'h800);
     reg_write(SKEW_ADDR + 16'd9, 32'h7FF);
     reg_write(SKEW_ADDR + 16'd15, 32'h800);
     sb_start(SB_EXACT);
     wait_ns(800.0);
-    pass("negative and full-scale table entries, extreme skew coefficients, exact output");
+    pass("negative and full-scale table entries, large skew coefficients on all sub-ADCs, exact output");
 
     knees = '{32'h0000_01F4, 32'h0007_0064, 32'h0003_03E8, 32'h0002_03C0};
     foreach (knees[i]) begin
@@ -2210,6 +2289,7 @@ module sogamoso_dfe_tb;
     int          windows_a0;
     int          windows_b0;
     int          pointers [2];
+    int          moved [2];
     int          bad;
     real         expected;
     // Dense wide pulses give the skew statistic enough slope. The spacing is odd, so that
@@ -2307,6 +2387,7 @@ module sogamoso_dfe_tb;
     bad = 0;
     sum_a = 0;
     sum_b = 0;
+    moved = '{0, 0};
     for (int t = 0; t < 16; t++)
       for (int e = 0; e < 64; e++) begin
         read_entry(t, e, entry);
@@ -2315,6 +2396,13 @@ module sogamoso_dfe_tb;
           else sum_b += offset_of(entry) - 256 * e;
           if ((offset_of(entry) - 256 * e) % 4 != 0)
             fail($sformatf("TABLE[%0d][%0d] offset %0d is off the step grid", t, e, offset_of(entry)));
+          if (offset_of(entry) != 256 * e)
+            moved[t / 8]++;
+
+          // A's codes all have c[3] set and B's none, so each slope decision equals the
+          // offset decision for A and is its mirror for B.
+          if (slope_of(entry) - 2048 != ((t < 8) ? 1 : -1) * (offset_of(entry) - 256 * e) / 4)
+            fail($sformatf("TABLE[%0d][%0d] reads %07h, slope steps do not follow the offset steps", t, e, entry));
         end else if (entry !== shadow[t][e]) begin
           bad++;
           if (bad <= 8)
@@ -2323,8 +2411,10 @@ module sogamoso_dfe_tb;
       end
     if (sum_a != 0 || sum_b != 0)
       fail($sformatf("busy segments left the ideal mean: offset sums %0d and %0d", sum_a, sum_b));
-    pass($sformatf("quiet scene: %0d and %0d windows, every entry of the 63 quiet segments unchanged, busy segments zero-sum",
-                     (windows_a - windows_a0) & 16'hFFFF, (windows_b - windows_b0) & 16'hFFFF));
+    if (moved[0] == 0 || moved[1] == 0)
+      fail($sformatf("busy segments never stepped: %0d entries of A and %0d of B moved", moved[0], moved[1]));
+    pass($sformatf("quiet scene: %0d and %0d windows, every entry of the 63 quiet segments unchanged, busy segments zero-sum with %0d and %0d entries moved, slope steps tied to offset steps",
+                     (windows_a - windows_a0) & 16'hFFFF, (windows_b - windows_b0) & 16'hFFFF, moved[0], moved[1]));
 
     // Common offset of all B sub-ADCs
     table_init();
@@ -2366,6 +2456,202 @@ module sogamoso_dfe_tb;
     expect_status(32'h0F, 32'h03, "STATUS after the estimator run");
   endtask
 
+  // ESTIMATOR STEPS AND POSTING
+  // Offsets of a noiseless ramp scene, in codes. The error of the first sub-ADC is only the
+  // rounding of the ramp, which keeps its count between those of the next four (positive
+  // errors) and the last three (negative).
+  int ramp_pattern [8] = '{-2, 6, 10, 10, 4, -6, -10, -10};
+
+  function automatic bit zero_sum_decision(input int counts [8], output int direction [8]);
+    int above;
+    int below;
+    int highs;
+    int lows;
+    highs = 0;
+    lows = 0;
+    for (int s = 0; s < 8; s++) begin
+      above = 0;
+      below = 0;
+      for (int j = 0; j < 8; j++)
+        if (j != s) begin
+          above += (counts[j] >= counts[s]);
+          below += (counts[j] <= counts[s]);
+        end
+      direction[s] = (above <= 3) ? 1 : ((below <= 3) ? -1 : 0);
+      highs += (above <= 3);
+      lows += (below <= 3);
+    end
+    return highs == 4 && lows == 4;
+  endfunction
+
+  task automatic test_estimator_steps();
+    logic [31:0] data;
+    logic [31:0] held [2];
+    int          start_values [16];
+    int          end_values [16];
+    int          counts [8];
+    int          direction [8];
+    int          error;
+    int          span;
+    int          steps;
+    int          windows_a;
+    int          windows_b;
+    int          windows_a0;
+    int          windows_b0;
+    int          advance;
+    int          target;
+    logic [27:0] written;
+    logic [27:0] entry;
+    scene = SCENE_RAMP;
+    ideal_converters();
+    noise_amp[0] = 0.0;
+    noise_amp[1] = 0.0;
+    table_init();
+    sb_start(SB_FLAGS);
+    reg_write(LMS_CFG_ADDR, lms_cfg(6, 8, 4, 1, 1));
+
+    // Skew steps for the pattern in every rotation, both converters
+    for (int rotation = 0; rotation < 8; rotation++) begin
+      for (int x = 0; x < 2; x++)
+        for (int s = 0; s < 8; s++)
+          mis_offset[x][(s + rotation) % 8] = real'(ramp_pattern[s]);
+      for (int s = 0; s < 8; s++) begin
+        error = 2 * ramp_pattern[(s + 8 - rotation) % 8] - ramp_pattern[(s + 7 - rotation) % 8] - ramp_pattern[(s + 9 - rotation) % 8];
+        counts[s] = (error > 0) ? 1 : ((error < 0) ? -1 : 0);
+      end
+      if (!zero_sum_decision(counts, direction))
+        fail($sformatf("ramp pattern in rotation %0d gives no skew decision", rotation));
+      wait_ns(200.0);
+      read_skew(start_values);
+      read_windows(windows_a0, windows_b0);
+      reg_write(CTRL_ADDR, SKEW_EN);
+      wait_ns(1000.0);
+      reg_write(CTRL_ADDR, 32'd0);
+      read_windows(windows_a, windows_b);
+      read_skew(end_values);
+      for (int x = 0; x < 2; x++) begin
+        span = (((x == 0) ? windows_a - windows_a0 : windows_b - windows_b0)) & 16'hFFFF;
+        steps = (end_values[8 * x + rotation] - start_values[8 * x + rotation]) * direction[rotation];
+        if (steps < span - 4 || steps > span)
+          fail($sformatf("rotation %0d: converter %s stepped %0d times in %0d windows", rotation, x == 0 ? "A" : "B", steps, span));
+        for (int s = 0; s < 8; s++)
+          if (end_values[8 * x + s] - start_values[8 * x + s] != direction[s] * steps)
+            fail($sformatf("rotation %0d: SKEW[%0d] moved from %0d to %0d, expected %0d steps %s", rotation, 8 * x + s,
+                           start_values[8 * x + s], end_values[8 * x + s], steps, direction[s] > 0 ? "up" : "down"));
+      end
+    end
+    pass("ramp with fixed error signs in 8 rotations: every skew coefficient of A and B stepped once per window, up for the four high sub-ADCs");
+
+    // Updates posted to a segment that no lane reads wait for the time-out
+    scene = SCENE_LEVEL;
+    ideal_converters();
+    level[0] = 92.0;
+    level[1] = 52.0;
+    noise_amp[0] = 1.5;
+    noise_amp[1] = 1.5;
+    reg_write(LMS_CFG_ADDR, lms_cfg(4, 4, 4, 1, 1));
+    reg_write(LMS_TIMEOUT_ADDR, 32'hFFFF);
+    reg_write(CTRL_ADDR, TABLE_EN);
+    wait_ns(300.0);
+    reg_read(LMS_STATUS_ADDR, held[0]);
+    read_windows(windows_a0, windows_b0);
+    wait_ns(1000.0);
+    reg_read(LMS_STATUS_ADDR, held[1]);
+    read_windows(windows_a, windows_b);
+    if (held[0][31:16] !== 16'hFFFF || held[1] !== held[0])
+      fail($sformatf("LMS_STATUS %08h then %08h, expected all 16 updates pending and the pointers held", held[0], held[1]));
+    if (windows_a != windows_a0 || windows_b != windows_b0)
+      fail($sformatf("windows counted on while updates were pending: A %0d to %0d, B %0d to %0d", windows_a0, windows_a, windows_b0, windows_b));
+    if (held[0][5:0] == 6'd5 || held[0][13:8] == 6'd3)
+      fail($sformatf("LMS_STATUS %08h: pointer held on a segment that the lanes read", held[0]));
+    pass($sformatf("LMS_STATUS %08h: updates of quiet segments stay pending and the pointers wait", held[0]));
+
+    reg_write(LMS_TIMEOUT_ADDR, 32'd40);
+    wait_ns(1500.0);
+    reg_write(LMS_TIMEOUT_ADDR, 32'hFFFF);
+    wait_ns(300.0);
+    reg_read(LMS_STATUS_ADDR, data);
+    read_windows(windows_a0, windows_b0);
+    if (data[31:16] !== 16'hFFFF)
+      fail($sformatf("LMS_STATUS %08h after the time-out was raised again, expected all updates pending", data));
+    for (int x = 0; x < 2; x++) begin
+      advance = int'((x == 0) ? data[5:0] - held[1][5:0] : data[13:8] - held[1][13:8]);
+      span = (((x == 0) ? windows_a0 - windows_a : windows_b0 - windows_b)) & 16'hFFFF;
+      if (span < 4 || advance != span % 64)
+        fail($sformatf("converter %s: pointer moved %0d segments in %0d windows after the time-out", x == 0 ? "A" : "B", advance, span));
+    end
+    reg_write(LMS_TIMEOUT_ADDR, 32'd8);
+    reg_write(CTRL_ADDR, 32'd0);
+    wait_ns(200.0);
+    reg_expect(LMS_STATUS_ADDR, 32'hFFFF0000, 32'h0, "no updates pending after TABLE_EN cleared");
+    pass("short time-out: pending updates written through free slots, pointer and window count advance together");
+
+    // A host write to an entry with an update pending takes that update's step when the
+    // time-out fetches it. The down step of A sub-ADC 0 from near full scale must saturate.
+    set_level_pattern(20, 9, 3.0);
+    reg_write(LMS_CFG_ADDR, lms_cfg(9, 8, 4, 2, 1));
+    reg_write(CTRL_ADDR, TABLE_EN);
+    reg_read(LMS_STATUS_ADDR, data);
+    target = int'(data[5:0]) + 2;
+    if (target > 61)
+      target = 2;
+    set_level_pattern(target, 9, 3.0);
+    do
+      reg_read(LMS_STATUS_ADDR, data);
+    while (int'(data[5:0]) != target && $realtime < 250000.0);
+    reg_write(LMS_TIMEOUT_ADDR, 32'hFFFF);
+    wait_ns(100.0);
+    level[0] = real'(16 * ((target + 20) % 60 + 2) + 12);
+    wait_ns(600.0);
+    reg_read(LMS_STATUS_ADDR, data);
+    if (int'(data[5:0]) != target || data[23:16] !== 8'hFF)
+      fail($sformatf("LMS_STATUS %08h, expected all eight updates of A pending on segment %0d", data, target));
+    written = {12'(2048 + 40), 16'h8002};
+    reg_write(table_addr(0, target), {4'd0, written});
+    reg_write(LMS_TIMEOUT_ADDR, 32'd8);
+    reg_write(CTRL_ADDR, 32'd0);
+    wait_ns(300.0);
+    read_entry(0, target, entry);
+    if (entry !== {12'(2048 + 40 - 2), 16'h8000})
+      fail($sformatf("TABLE[0][%0d] written %07h with a down step pending reads %07h, expected %07h", target, written, entry,
+                     {12'(2048 + 40 - 2), 16'h8000}));
+    reg_expect(LMS_STATUS_ADDR, 32'h00FF0000, 32'h0, "updates of A written after the time-out");
+    reg_write(table_addr(0, target), {4'd0, ideal_entry(target)});
+    pass($sformatf("host write to TABLE[0][%0d] while its update waited: step applied after it, offset saturated at -32768", target));
+
+    // Fields with fewer hits than MIN_HITS are skipped
+    set_level_pattern(30, 40, 3.0);
+    reg_write(LMS_CFG_ADDR, lms_cfg(5, 255, 4, 2, 1));
+    table_init();
+    read_windows(windows_a0, windows_b0);
+    reg_write(CTRL_ADDR, TABLE_EN);
+    do begin
+      wait_ns(1000.0);
+      read_windows(windows_a, windows_b);
+    end while ((((windows_a - windows_a0) & 16'hFFFF) < 70 || ((windows_b - windows_b0) & 16'hFFFF) < 70) && $realtime < 250000.0);
+    reg_write(CTRL_ADDR, 32'd0);
+    for (int x = 0; x < 2; x++)
+      for (int s = 0; s < 8; s++) begin
+        read_entry(8 * x + s, (x == 0) ? 30 : 40, entry);
+        if (entry !== ideal_entry((x == 0) ? 30 : 40))
+          fail($sformatf("TABLE[%0d][%0d] reads %07h with MIN_HITS 255 above every hit count", 8 * x + s, (x == 0) ? 30 : 40, entry));
+      end
+    pass("MIN_HITS 255: a full pointer sweep over a level pattern left segments 30 of A and 40 of B on the ideal line");
+
+    // Window counts pass bit 11
+    reg_write(LMS_CFG_ADDR, lms_cfg(4, 4, 4, 1, 1));
+    read_windows(windows_a0, windows_b0);
+    do begin
+      wait_ns(5000.0);
+      read_windows(windows_a, windows_b);
+    end while (((windows_a - windows_a0) & 16'hFFFF) < 2100 && $realtime < 180000.0);
+    span = (windows_a - windows_a0) & 16'hFFFF;
+    if (span < 2100 || (((windows_b - windows_b0) & 16'hFFFF) - span) > 1 || (span - ((windows_b - windows_b0) & 16'hFFFF)) > 1)
+      fail($sformatf("WINDOWS counted %0d windows of A and %0d of B", span, (windows_b - windows_b0) & 16'hFFFF));
+    pass($sformatf("WINDOWS: %0d windows of A and %0d of B counted past 2048", span, (windows_b - windows_b0) & 16'hFFFF));
+    expect_status(32'h0F, 32'h03, "STATUS after the estimator steps run");
+  endtask
+
   // MAIN
   bit started = 1'b0;
 
@@ -2373,6 +2659,8 @@ module sogamoso_dfe_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    if (test_name == "collisions")
+      watchdog_ns = 300000.0;
     set_taps(7);
     ideal_converters();
     fork
@@ -2459,6 +2747,7 @@ module sogamoso_dfe_tb;
     wait (started);
     if (test_name == "collisions") begin
       test_collisions();
+      test_estimator_steps();
       end_test();
     end
   end

@@ -32,7 +32,7 @@ Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 
 | utilization at floorplan | 52% | 51.97% | run 008 |
 | cells | about 50,000 planned | 81,546 synthesized (`DIFF_TAPS` = 5) | run 008; counts by length in run 001 |
 | SLVT share | at most 25% of cells | 15.0% after placement | run 008 |
-| bench mutants | 26 of 30, 14 of 20 in control | 17 of 30 (control item passed) | `signoff` mutants, fb38cc8 |
+| bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff` mutants on the bench of this commit |
 | insertion delay, skew, schedule | 350 ps, 80 ps, 20 ps | not built yet | |
 | IR drop | 3% per rail | not run yet | |
 
@@ -40,7 +40,6 @@ Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 
 
 - The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
   padded or cut; run 001 has the counts.
-- Open rows of the sign-off are in [signoff/pending](signoff/pending).
 - Clock tree, skew schedule, scan chains, routing, IR drop, DRC, LVS, crossings, equivalence and
   gate-level simulation have not run. The four-state reset simulation and the scan shift
   simulation are not written yet.
