@@ -44,6 +44,29 @@ Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 
   gate-level simulation have not run. The four-state reset simulation and the scan shift
   simulation are not written yet.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates.
+- CI takes about 35 minutes, most of it synthesis and placement, against the 20 aimed at.
+
+## Known weaknesses
+
+- The zero-sum rule has no dead band, so on a perfect converter the table entries wander by
+  about 0.5 code rms (model, 21 sweeps), and slopes by about 4 LSB.
+- A known skew settles about 10% below its value, because the rule holds the mean of the eight
+  coefficients at 0 (model `test_dr2_known_skew_settles`).
+- While `OFFSET_B` converges, the gain ratio dips by about 0.1% (model, 2-code B offset).
+- On live returns B's skew statistic is weak at 1/16 of A's amplitude; B's skew loop is tested
+  on a noiseless ramp only.
+- The mapper in synthesis relaxes paths up to the slowest one, so the table write path (+56 ps
+  before placement) moves by about 40 ps from one synthesis to the next.
+- Three of the 30 mutants over all modules and five of the 20 in control logic survive the bench.
+  The pong RAM's clock inverted is equivalent in zero-delay simulation. The others change the
+  estimator's error sign at single values, converter B's hit count at the `MIN_HITS` boundary,
+  the words that snapshot and estimator see after a frame error, or behaviour outside the
+  interface's rules (a request sooner than 8 `cfg_clk` cycles after reset, `SLOPE_STEP`
+  rewritten while an update is pending).
+- The bench's `MIN_HITS` sweep and its check of the last word before a frame error have not been
+  seen to fail on a bad design.
+- Run 007 showed -11.8 ps of hold at the pong snapshot RAM's write data with ideal clocks, and
+  run 008 has nine pins over the 320 ps slew limit. Both are for the repair after the clock tree.
 
 ## Use
 
