@@ -3,7 +3,7 @@ Sogamoso-DFE interface
 
 This note gives everything that can be seen at the ports and registers of ``sogamoso_dfe``, to the
 detail needed to verify the block from outside. Behaviour inside the datapath is in the
-specification (doc/plan.rst).
+Sogamoso-DFE specification.
 
 Ports
 -----

@@ -7,7 +7,7 @@ error and sampling skew, and fuses the high-gain stream (converter A) with the l
 (converter B, 1/16 of A's gain) into one 14-bit stream for the histogram engine. A background
 estimator keeps every correction coefficient up to date from live returns. The block is built flat
 as the level ``sogamoso_dfe`` in ASAP7 at 1.125 GHz. Ports and registers are specified in the
-interface document (doc/interface.rst). The estimator follows the channel equalization idea of
+Sogamoso-DFE interface note. The estimator follows the channel equalization idea of
 "TI-ADC multi-channel mismatch estimation and calibration in ultra-high-speed optical signal
 acquisition system" (sections 2 and 4): every channel is pulled towards a common ideal instead of
 towards one physical reference channel.
@@ -514,4 +514,4 @@ added or removed to move the count. With ABC mapping the counts differ by under 
      - 16,047
      - 9,356
 
-The figures come from run 001 of the run table (runs/README.rst).
+The figures come from run 001 of the run table.

@@ -97,6 +97,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - -
      - 10,456
      - 008-rtl-placed.rst
+   * - 009
+     - 7626530
+     - clock tree repair (stopped)
+     - -0.210
+     - -95.4
+     - -
+     - -
+     - -
+     - -
+     - 009-stock-clock-tree.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -44,7 +44,8 @@ Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 
   gate-level simulation have not run. The four-state reset simulation and the scan shift
   simulation are not written yet.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates.
-- CI takes about 35 minutes, most of it synthesis and placement, against the 20 aimed at.
+- CI takes about 27 minutes from a clean clone, most of it synthesis and placement, against the
+  20 aimed at.
 
 ## Known weaknesses
 
