@@ -21,6 +21,8 @@ ci-layout:
 	$(CI_FLOW) ci-flow
 	$(CI_FLOW) check-floorplan
 	$(CI_FLOW) check-floorplan-bad
+	$(CI_FLOW) check-cells
+	$(CI_FLOW) check-cells-bad
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_RESULTS)/3_place.odb --out build/signoff/ci-early
 
 ci-model: model-test units

@@ -72,3 +72,24 @@ layout-image: $(RESULTS_DIR)/3_place.odb
 .PHONY: timing-triage
 timing-triage: $(RESULTS_DIR)/3_place.odb
 	$(PYTHON_EXE) $(FLOW_DIR)/timing_triage.py $(REPORTS_DIR)/3_place_paths.rpt
+
+# CELL MIX
+# SLVT share and hold-buffer area; the two cases of tests/cases must make the check fail.
+CHECK_CELLS = $(OPENROAD_EXE) -python $(PROJECT_DIR)/scripts/check_cells.py
+
+.PHONY: check-cells
+check-cells: $(RESULTS_DIR)/3_place.odb
+	$(CHECK_CELLS) --odb $<
+
+.PHONY: check-cells-bad
+check-cells-bad: $(RESULTS_DIR)/3_place.odb
+	mkdir -p $(WORK_HOME)/cases
+	for case in cells_slvt_heavy cells_hold_heavy; do \
+	    CASE_INPUT=$< CASE_OUTPUT=$(WORK_HOME)/cases/$$case.odb \
+	        $(OPENROAD_EXE) -no_init -exit $(PROJECT_DIR)/tests/cases/$$case.tcl > /dev/null || exit 1; \
+	    if $(CHECK_CELLS) --odb $(WORK_HOME)/cases/$$case.odb; then \
+	        echo "check_cells.py passed $$case"; exit 1; \
+	    else \
+	        echo "check_cells.py failed on $$case, as it must"; \
+	    fi; \
+	done

@@ -12,7 +12,7 @@ Figures
 
 ================================  ==========================================
 synthesized cells                 81,546 (synth_stat.txt)
-placed instances, macros aside    81,292, of which SLVT 12,160 (15.0%)
+kit cells, taps and fill aside    76,723, of which SLVT 12,160 (15.8%, check_cells.py)
 die                               216.432 x 135.270 um (1.600 : 1)
 utilization at floorplan          51.97% (10,045 um2 cells, 4,213 um2 macros)
 design area after placement       14,669 um2 with macros (53%), 10,456 um2 of cells

@@ -28,10 +28,11 @@ Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 
 | latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | bench `workload` |
 | placed setup slack at SS, func | no worse than -0.044 ns at this stage | -0.0003 ns (TNS -0.0003 ns) | run 008 |
 | hold at FF | met | not timed yet (no clock tree) | |
+| hold buffers | under 10% of cell area | none yet, no hold repair before the tree | run 008 |
 | die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 008 |
 | utilization at floorplan | 52% | 51.97% | run 008 |
 | cells | about 50,000 planned | 81,546 synthesized (`DIFF_TAPS` = 5) | run 008; counts by length in run 001 |
-| SLVT share | at most 25% of cells | 15.0% after placement | run 008 |
+| SLVT share | at most 25% of cells | 15.8% of 76,723 cells after placement (`scripts/check_cells.py`) | run 008 |
 | bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff` mutants on the bench of this commit |
 | insertion delay, skew, schedule | 350 ps, 80 ps, 20 ps | not built yet | |
 | IR drop | 3% per rail | not run yet | |
@@ -77,7 +78,7 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 
 | command | what it does |
 |---|---|
-| `make ci` | `signoff` lock, design, bench and mutants; the flow through placement with its CI checks, the floorplan check and `signoff --early`; model tests and unit benches |
+| `make ci` | `signoff` lock, design, bench and mutants; the flow through placement with its CI checks, the floorplan and cell-mix checks and `signoff --early`; model tests and unit benches |
 | `make bench` | the top-level bench, every run |
 | `make units` | unit benches |
 | `make model-test` | reference model studies |
