@@ -4,7 +4,7 @@ CI_FLOW := $(MAKE) -j1 -f flow/Makefile FLOW_VARIANT=ci NUM_CORES=6 GPL_TIMING_D
 CI_RESULTS := build/flow/results/asap7/sogamoso_dfe/ci
 JOBS ?= 6
 
-.PHONY: ci ci-function ci-layout ci-model test-rtl bench units model-test synth floorplan place cts route finish signoff clean
+.PHONY: ci ci-function ci-layout ci-model test-rtl bench units model-test reset-x synth floorplan place cts route finish signoff clean
 
 # CONTINUOUS INTEGRATION
 # The three groups share no files, so they run side by side: 6 threads each for the
@@ -23,6 +23,7 @@ ci-layout:
 	$(CI_FLOW) check-floorplan-bad
 	$(CI_FLOW) check-cells
 	$(CI_FLOW) check-cells-bad
+	tests/reset_x/run.sh $(CI_RESULTS)/1_2_yosys.v
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_RESULTS)/3_place.odb --out build/signoff/ci-early
 
 ci-model: model-test units
@@ -36,6 +37,10 @@ units:
 
 model-test:
 	python3 -m pytest -q model
+
+# Four-state simulation of the synthesized netlist: no control output unknown after reset
+reset-x:
+	tests/reset_x/run.sh build/flow/results/asap7/sogamoso_dfe/base/1_2_yosys.v
 
 # FLOW
 synth floorplan place cts route finish:

@@ -44,7 +44,7 @@ found, its severity, the fix now in the specification, and the test or run that 
      - Synchronous resets never reached flops behind clock gates, so a register read just after reset returned the old value.
      - high
      - every clock gate's enable includes its domain's reset
-     - bench ``resets_core`` (every register read first after a core reset); the four-state reset simulation is not written yet
+     - bench ``resets_core`` (every register read first after a core reset); four-state reset simulation of the synthesized netlist (``tests/reset_x``)
    * - DR-7
      - After a core reset the write sides restarted on their own synchronizers, so A's word m+2 could pair with B's word m+1; a lone converter reset left the pairing arbitrary.
      - high

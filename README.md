@@ -42,8 +42,8 @@ Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 
 - The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
   padded or cut; run 001 has the counts.
 - Clock tree, skew schedule, scan chains, routing, IR drop, DRC, LVS, crossings, equivalence and
-  gate-level simulation have not run. The four-state reset simulation and the scan shift
-  simulation are not written yet.
+  gate-level simulation have not run. The scan shift simulation is not written yet. The
+  four-state reset simulation (`tests/reset_x`) runs on the synthesized netlist only.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates.
 - CI takes about 27 minutes from a clean clone, most of it synthesis and placement, against the
   20 aimed at.
@@ -78,10 +78,11 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 
 | command | what it does |
 |---|---|
-| `make ci` | `signoff` lock, design, bench and mutants; the flow through placement with its CI checks, the floorplan and cell-mix checks and `signoff --early`; model tests and unit benches |
+| `make ci` | `signoff` lock, design, bench and mutants; the flow through placement with its CI checks, the floorplan and cell-mix checks, the four-state reset simulation and `signoff --early`; model tests and unit benches |
 | `make bench` | the top-level bench, every run |
 | `make units` | unit benches |
 | `make model-test` | reference model studies |
+| `make reset-x` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make signoff` | the whole flow and a full `signoff` run |
 
