@@ -13,7 +13,7 @@ ci:
 	$(MAKE) -j 3 ci-function ci-layout ci-model
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci-function
 
 # Placement in CI is neither timing- nor routability-driven: it only has to show the
 # constraints, macros and supplies, and the driven one takes over 20 minutes.

@@ -34,6 +34,7 @@ Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 
 | cells | about 50,000 planned | 81,546 synthesized (`DIFF_TAPS` = 5) | run 008; counts by length in run 001 |
 | SLVT share | at most 25% of cells | 15.8% of 76,723 cells after placement (`scripts/check_cells.py`) | run 008 |
 | bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff` mutants on the bench of this commit |
+| bench coverage | 90% of lines and branches | 98.3% of lines, 93.9% of branches | `signoff` coverage, aacfc32 |
 | insertion delay, skew, schedule | 350 ps, 80 ps, 20 ps | not built yet | |
 | IR drop | 3% per rail | not run yet | |
 
@@ -78,7 +79,7 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 
 | command | what it does |
 |---|---|
-| `make ci` | `signoff` lock, design, bench and mutants; the flow through placement with its CI checks, the floorplan and cell-mix checks, the four-state reset simulation and `signoff --early`; model tests and unit benches |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants; the flow through placement with its CI checks, the floorplan and cell-mix checks, the four-state reset simulation and `signoff --early`; model tests and unit benches |
 | `make bench` | the top-level bench, every run |
 | `make units` | unit benches |
 | `make model-test` | reference model studies |
