@@ -2,9 +2,10 @@ SIGNOFF_CONFIG := signoff/sogamoso_dfe.toml
 FLOW := $(MAKE) -f flow/Makefile
 CI_FLOW := $(MAKE) -j1 -f flow/Makefile FLOW_VARIANT=ci NUM_CORES=6 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 CI_RESULTS := build/flow/results/asap7/sogamoso_dfe/ci
+RESULTS := build/flow/results/asap7/sogamoso_dfe/base
 JOBS ?= 6
 
-.PHONY: ci ci-function ci-layout ci-model test-rtl bench units model-test reset-x synth floorplan place cts route finish signoff clean
+.PHONY: ci ci-function ci-layout ci-model test-rtl bench units model-test reset-x scan-shift synth floorplan place cts route finish handoff own-checks signoff clean
 
 # CONTINUOUS INTEGRATION
 # The three groups share no files, so they run side by side: 6 threads each for the
@@ -40,16 +41,38 @@ model-test:
 
 # Four-state simulation of the synthesized netlist: no control output unknown after reset
 reset-x:
-	tests/reset_x/run.sh build/flow/results/asap7/sogamoso_dfe/base/1_2_yosys.v
+	tests/reset_x/run.sh $(RESULTS)/1_2_yosys.v
+
+# Shift through every chain of the routed netlist, with a cut link and a bad chain list that must fail
+scan-shift:
+	tests/scan_shift/run.sh --self-check $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
 
 # FLOW
-synth floorplan place cts route finish:
+synth floorplan place cts route finish handoff:
 	$(FLOW) $@
 
 # SIGN-OFF
+# The own checks all run even when one fails, and the target fails at the end if any did.
+OWN_CHECKS := \
+    "$(FLOW) check-final" \
+    "$(FLOW) check-final-bad" \
+    "$(FLOW) clock-tree" \
+    "$(FLOW) clock-tree-bad" \
+    "$(MAKE) reset-x" \
+    "$(MAKE) scan-shift"
+
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; \
+	done; exit $$failed
+
 signoff:
 	$(FLOW) finish
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(FLOW) handoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff build/bench build/units

@@ -473,6 +473,23 @@ most 80 ps. Offsets are counted from the mean arrival of the unscheduled flops.
      - 0
      - local loops
 
+The schedule is kept in ``constraints/skew_schedule.txt``, which the clock-tree step applies and
+the clock-tree check compares with the routed arrivals (20 ps tolerance). The register groups at 0
+are ordinary sinks of the tree, so they only need to stay inside the common skew.
+
+We build the tree as follows:
+
+- ``core_clk`` enters through one BUFx12f placed at its pin. The pin's driver then sees a short
+  net, and the tree starts about 50 ps earlier than when the pin drives the wire to the die centre.
+- The register tree is built by the tree builder from BUFx12f, with clock wires estimated on M5.
+- The RAM clock pins are left out of the tree builder, because it would put the RAMs on a tree of
+  their own. Each RAM group gets a spine instead: a root buffer at the group's centre drives one
+  BUFx4f by each RAM's clock pin. The root is fed from the tap of the register tree, and given the
+  size, that brings the group's mean arrival closest to its offset. The register tree then carries
+  one extra load a group.
+- Timing is repaired after the tree with the SDC read again, so that port budgets count from the
+  tree's mean arrival and the RAMs lose the latency that modelled the schedule before the tree.
+
 Scan and clock gating
 ---------------------
 
@@ -481,6 +498,13 @@ after global placement: 13 chains on ``core_clk`` and one each on ``adc_a_clk``,
 ``cfg_clk``. Reset synchronizer flops stay off the chains. Clock gates (``ICGx1``, test enable from
 ``scan_en``) gate three groups: the estimator counters, the snapshot capture register and the
 register file.
+
+The flops of a domain are split by x into strips of equal count, one strip a chain. A chain runs
+north up the west half of its strip and south down the east half, so both ends lie near the scan
+pins on the south edge. Every scan port has its own buffer. The SDFH output is QN, so every stage
+inverts. A synchronizer's first stage is always followed by its own second stage, whose SI stays on
+its D net, so the first stage drives nothing but the second. The stitcher writes the chain order
+to ``scan_chains.txt`` beside the flow's results.
 
 Sizing
 ------

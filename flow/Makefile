@@ -16,12 +16,13 @@ $(FLOORPLAN_DIR)/floorplan.tcl: $(RESULTS_DIR)/1_synth.odb $(FLOW_DIR)/floorplan
 
 # Each stage also depends on its own hook scripts, so a change restarts the flow there.
 $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.tcl $(POST_FLOORPLAN_TCL)
-$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOORPLAN_DIR)/floorplan.tcl
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOORPLAN_DIR)/floorplan.tcl $(MACRO_PLACEMENT_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOORPLAN_DIR)/floorplan.tcl
 $(RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SKEW_SCHEDULE)
 
 # CI
 # Through global placement: check_setup clean, every SDC object found, macros legal and every
@@ -51,17 +52,19 @@ CHECK_FLOORPLAN = $(OPENROAD_EXE) -python $(PROJECT_DIR)/scripts/check_floorplan
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	$(CHECK_FLOORPLAN) --odb $<
 
-# The turned table of tests/cases must make the check fail.
+# The turned table and the cut chain of tests/cases must each make the check fail.
 .PHONY: check-floorplan-bad
 check-floorplan-bad: $(RESULTS_DIR)/3_place.odb
 	mkdir -p $(WORK_HOME)/cases
-	CASE_INPUT=$< CASE_OUTPUT=$(WORK_HOME)/cases/floorplan_turned_table.odb \
-	    $(OPENROAD_EXE) -no_init -exit $(PROJECT_DIR)/tests/cases/floorplan_turned_table.tcl
-	if $(CHECK_FLOORPLAN) --odb $(WORK_HOME)/cases/floorplan_turned_table.odb; then \
-	    echo "check_floorplan.py passed a turned table"; exit 1; \
-	else \
-	    echo "check_floorplan.py failed on the turned table, as it must"; \
-	fi
+	for case in floorplan_turned_table floorplan_broken_chain; do \
+	    CASE_INPUT=$< CASE_OUTPUT=$(WORK_HOME)/cases/$$case.odb \
+	        $(OPENROAD_EXE) -no_init -exit $(PROJECT_DIR)/tests/cases/$$case.tcl > /dev/null || exit 1; \
+	    if $(CHECK_FLOORPLAN) --odb $(WORK_HOME)/cases/$$case.odb; then \
+	        echo "check_floorplan.py passed $$case"; exit 1; \
+	    else \
+	        echo "check_floorplan.py failed on $$case, as it must"; \
+	    fi; \
+	done
 
 # PICTURE
 .PHONY: layout-image
@@ -93,3 +96,68 @@ check-cells-bad: $(RESULTS_DIR)/3_place.odb
 	        echo "check_cells.py failed on $$case, as it must"; \
 	    fi; \
 	done
+
+# ROUTED DESIGN
+# The floorplan, scan and cell-mix checks again on the final database, and the bad cases on it.
+.PHONY: check-final check-final-bad
+check-final: $(RESULTS_DIR)/6_final.odb
+	$(CHECK_FLOORPLAN) --odb $<
+	$(CHECK_CELLS) --odb $<
+
+check-final-bad: $(RESULTS_DIR)/6_final.odb
+	mkdir -p $(WORK_HOME)/cases
+	for case in floorplan_turned_table floorplan_broken_chain cells_slvt_heavy cells_hold_heavy; do \
+	    CASE_INPUT=$< CASE_OUTPUT=$(WORK_HOME)/cases/final_$$case.odb \
+	        $(OPENROAD_EXE) -no_init -exit $(PROJECT_DIR)/tests/cases/$$case.tcl > /dev/null || exit 1; \
+	    case $$case in cells_*) command="$(CHECK_CELLS)";; *) command="$(CHECK_FLOORPLAN)";; esac; \
+	    if $$command --odb $(WORK_HOME)/cases/final_$$case.odb > /dev/null; then \
+	        echo "$$case passed on the final database"; exit 1; \
+	    else \
+	        echo "$$case failed on the final database, as it must"; \
+	    fi; \
+	done
+
+# HAND-OFF
+# Each corner's timing view is written in a session of its own, because with both corners loaded
+# the fast view takes the slow corner's clock-to-output.
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
+
+.PHONY: handoff
+handoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.sdc
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	    $(MAKE) -f $(FLOW_DIR)/Makefile do-generate_abstract CORNERS=$$corner || exit 1; \
+	    cp $(RESULTS_DIR)/$(DESIGN_NAME)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib; \
+	done
+	cp $(RESULTS_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/
+	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	cp $(RESULTS_DIR)/scan_chains.txt $(HANDOFF_DIR)/
+	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/constraints/skew_schedule.txt $(HANDOFF_DIR)/
+	# The schedule's measured arrivals come from the clock-tree check, which must have run.
+	cp $(REPORTS_DIR)/clock_tree.rpt $(HANDOFF_DIR)/skew_schedule_arrivals.rpt
+
+# CLOCK TREE
+# Insertion delay, skew and the skew schedule of core_clk at SS on the routed database. The
+# shifted schedule of tests/cases must fail the table RAMs on the same database.
+CHECK_CLOCK_TREE = SLOW_LIB_FILES="$(SLOW_LIB_FILES)" CLOCK_CHECK_SDC=$(SDC_FILE) \
+    $(OPENROAD_EXE) -no_init -exit -threads 4 $(PROJECT_DIR)/scripts/check_clock_tree.tcl
+
+.PHONY: clock-tree clock-tree-cts clock-tree-bad
+clock-tree: $(RESULTS_DIR)/6_final.odb
+	CLOCK_CHECK_DATABASE=$< CLOCK_CHECK_SPEF=$(RESULTS_DIR)/6_final.spef CLOCK_CHECK_SCHEDULE=$(SKEW_SCHEDULE) \
+	    CLOCK_CHECK_REPORT=$(REPORTS_DIR)/clock_tree.rpt $(CHECK_CLOCK_TREE)
+
+clock-tree-cts: $(RESULTS_DIR)/4_1_cts.odb
+	CLOCK_CHECK_DATABASE=$< CLOCK_CHECK_SCHEDULE=$(SKEW_SCHEDULE) \
+	    CLOCK_CHECK_REPORT=$(REPORTS_DIR)/4_clock_tree.rpt $(CHECK_CLOCK_TREE)
+
+clock-tree-bad: $(RESULTS_DIR)/6_final.odb
+	if CLOCK_CHECK_DATABASE=$< CLOCK_CHECK_SPEF=$(RESULTS_DIR)/6_final.spef \
+	    CLOCK_CHECK_SCHEDULE=$(PROJECT_DIR)/tests/cases/skew_schedule_shifted.txt \
+	    CLOCK_CHECK_REPORT=$(REPORTS_DIR)/clock_tree_shifted.rpt $(CHECK_CLOCK_TREE) > /dev/null; then \
+	    echo "check_clock_tree.tcl passed the shifted schedule"; exit 1; \
+	fi
+	grep -E "^table_rams +-100 .* FAIL " $(REPORTS_DIR)/clock_tree_shifted.rpt
+	echo "check_clock_tree.tcl failed the table RAMs on the shifted schedule, as it must"

@@ -50,7 +50,19 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pin_constraints.tcl
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+# Chains are stitched by location once global placement has placed the flops.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/report_place.tcl
+
+# CLOCK TREE
+# The tree is built of BUFx12f on M5. The RAMs are left out of it and hung on the register tree
+# at the schedule's offsets, and the SDC is then read again for timing repair.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_schedule.tcl
+export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.txt
+export FLOW_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10

@@ -307,6 +307,111 @@ def check_scan(block):
     return scan > 0 and not plain, detail
 
 
+# SCAN CHAINS
+# A chain is traced in the database from scan_in[i] to scan_out[i] through the cells that hold
+# repair may put on a link (buffers, inverters, delay cells).
+CHAIN_CLOCKS = ["core_clk"] * 13 + ["adc_a_clk", "adc_b_clk", "cfg_clk"]
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV|CLKBUF)")
+
+
+def single_output(inst):
+    outputs = [i for i in inst.getITerms() if i.isOutputSignal()]
+    return outputs[0] if len(outputs) == 1 else None
+
+
+def clock_source(net):
+    for _ in range(64):
+        ports = [b.getName() for b in net.getBTerms() if b.getIoType() == "INPUT"]
+        if ports:
+            return ports[0]
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("ICG"):
+            net = inst.findITerm("CLK").getNet()
+        elif PASS_THROUGH.match(master):
+            net = inst.findITerm("A").getNet()
+        else:
+            return None
+        if net is None:
+            return None
+    return None
+
+
+def scan_loads(net, depth=0):
+    # SI pins and output ports reached from a net, through single-input cells
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+            found.append(inst)
+        elif PASS_THROUGH.match(master) and depth < 24:
+            out = single_output(inst)
+            if out is not None and out.getNet() is not None:
+                found += scan_loads(out.getNet(), depth + 1)
+    found += [b.getName() for b in net.getBTerms() if b.getName().startswith("scan_out")]
+    return found
+
+
+def check_chains(block):
+    problems = []
+    seen = {}
+    lengths = []
+    for index, clock in enumerate(CHAIN_CLOCKS):
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        if scan_in is None or scan_in.getNet() is None:
+            problems.append(f"scan_in[{index}] is not connected")
+            continue
+        loads = scan_loads(scan_in.getNet())
+        length = 0
+        last = None
+        while True:
+            flops = [load for load in loads if not isinstance(load, str)]
+            ports = [load for load in loads if isinstance(load, str)]
+            if last is not None and ports == [f"scan_out[{index}]"] and not flops:
+                break
+            if len(flops) != 1 or ports:
+                where = last.getName() if last else f"scan_in[{index}]"
+                problems.append(f"chain {index} forks or breaks after {where}: "
+                                f"{[f.getName() for f in flops][:3]} {ports[:3]}")
+                break
+            flop = flops[0]
+            name = flop.getName()
+            if name in seen:
+                problems.append(f"chain {index} meets {name} again (first in chain {seen[name]})")
+                break
+            seen[name] = index
+            source = clock_source(flop.findITerm("CLK").getNet())
+            if source != clock:
+                problems.append(f"chain {index} ({clock}) holds {name} on {source}")
+            last = flop
+            length += 1
+            loads = scan_loads(flop.findITerm("QN").getNet())
+        if last is not None and re.search(r"u_sync_\w+\.first\$", last.getName()):
+            problems.append(f"chain {index} ends on the synchronizer stage {last.getName()}")
+        lengths.append(length)
+    flops = [i.getName() for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
+    missing = [name for name in flops if name not in seen]
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain ({missing[0]})")
+    # A synchronizer's first stage may feed only its own second stage.
+    for name, index in seen.items():
+        found = re.match(r"(.*u_sync_\w+)\.first\$_DFF_P_$", name)
+        if not found:
+            continue
+        loads = scan_loads(block.findInst(name).findITerm("QN").getNet())
+        others = [load for load in loads if isinstance(load, str) or not load.getName().startswith(found.group(1) + ".q$")]
+        if others:
+            problems.append(f"synchronizer stage {name} feeds the chain beyond its second stage")
+    detail = f"{len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} flops, {len(seen)} of {len(flops)} scan flops"
+    return not problems and len(lengths) == 16, "; ".join(problems[:6]) or detail
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets on a placed database")
     parser.add_argument("--odb", required=True)
@@ -329,6 +434,7 @@ def main():
     checks.run("routing_layers", check_layers, block, args.config)
     checks.run("m7_bands", check_bands, block)
     checks.run("scan_flops", check_scan, block)
+    checks.run("scan_chains", check_chains, block)
     print(f"check_floorplan: {checks.failed} failed")
     # openroad -python reports any SystemExit, even 0, as an error, so leave without one.
     if checks.failed:

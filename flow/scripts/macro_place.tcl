@@ -14,6 +14,27 @@ proc instances_of {master_name} {
     return $found
 }
 
+# The router found no path to any pin of the mirrored snapshot RAM (DRT-0255, runs 010 and 011)
+# while its pin edge lay in the east half of a global-route cell. Moved 0.75 um west or 2 um east
+# it routed, and the mirrored table RAMs, whose pin edges lie in the west half of a cell, route as
+# placed. A mirrored macro is therefore moved west by whole sites until its pin edge lies in the
+# west half of a cell. Cells are 570 nm from the die origin, as the router's guides show.
+proc cell_shift {inst orientation x} {
+    if {$orientation ne "MY"} {
+        return 0
+    }
+    set cell 570
+    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set edge [expr {$x + [[$inst getMaster] getWidth]}]
+    for {set sites 0} {$sites < $cell / $site + 2} {incr sites} {
+        set shift [expr {-$sites * $site}]
+        if {($edge + $shift) % $cell <= $cell / 2} {
+            return $shift
+        }
+    }
+    utl::error FLW 914 "No position found for the pin edge of [$inst getName]."
+}
+
 # Place one macro and keep cells off its keep-out. The placement blockage is widest on the pin
 # edge, which is the LEF's west edge and faces east once the macro is mirrored. The instance
 # halo holds only the narrow side value, because odb stores it as a normalized box and cannot
@@ -22,7 +43,7 @@ proc place_ram {inst site halo} {
     lassign $site x y orientation
     lassign $halo pin_edge side_x side_y
     $inst setOrient $orientation
-    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setLocation [expr {[to_dbu $x] + [cell_shift $inst $orientation [to_dbu $x]]}] [to_dbu $y]
     $inst setPlacementStatus FIRM
 
     if {$orientation eq "MY"} {

@@ -1,0 +1,260 @@
+# SKEW SCHEDULE
+# Each RAM gets a buffer of its own, driven from the tap of the core_clk tree whose arrival
+# brings the RAM closest to its group's offset.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::clock_tree_built 1
+
+set schedule {}
+set file [open $::env(SKEW_SCHEDULE) r]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    lassign $line group offset members
+    lappend schedule [list $group $offset $members]
+}
+close $file
+
+proc scheduled_offset {name} {
+    upvar schedule schedule
+    foreach entry $schedule {
+        lassign $entry group offset members
+        if {[string match $members $name]} {
+            return [list $group $offset]
+        }
+    }
+    return {}
+}
+
+# Core clock tree: every buffer output below the core_clk port, outside the clock gates.
+proc tree_taps {block root} {
+    set taps {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set out [$inst findITerm Y]
+            if {[$out getNet] eq "NULL"} {
+                continue
+            }
+            lappend taps $out
+            lappend nets [$out getNet]
+        }
+    }
+    return $taps
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc arrival {pin_name} {
+    return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc distance {inst_a inst_b} {
+    set box_a [$inst_a getBBox]
+    set box_b [$inst_b getBBox]
+    return [expr {abs([$box_a xMin] - [$box_b xMin]) + abs([$box_a yMin] - [$box_b yMin])}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Reference: mean arrival of the core_clk flops that no group names.
+set root [[$block findBTerm core_clk] getNet]
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set inst_name [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[llength [scheduled_offset $inst_name]]} {
+        continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[get_full_name $clocks] ne "core_clk"} {
+        continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set reference [expr {$total / $count}]
+utl::info FLW 931 [format "Mean arrival of %d unscheduled core_clk flops: %.1f ps." $count $reference]
+
+set taps {}
+foreach tap [tree_taps $block $root] {
+    lappend taps [list $tap [arrival [pin_name $tap]]]
+}
+utl::info FLW 932 "[llength $taps] taps in the core_clk tree."
+
+# RAM SPINES
+# The RAMs of a group share one spine: a root buffer at their centre, fed from a tap of the
+# register tree, drives one buffer by each RAM's clock pin. The tree then carries a single extra
+# load a group, and the group's arrival is set by the choice of tap and root size alone.
+set sizes {BUFx12f_ASAP7_75t_L 0.0 BUFx4f_ASAP7_75t_L 14.0 BUFx3_ASAP7_75t_L 32.0 BUFx2_ASAP7_75t_L 52.0}
+set microns [$block getDbUnitsPerMicron]
+set reach [expr {60 * $microns}]
+set leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
+
+set groups [dict create]
+foreach entry $::macro_clock_pins {
+    lassign $entry inst_name net_name
+    set scheduled [scheduled_offset $inst_name]
+    if {![llength $scheduled]} {
+        utl::error FLW 933 "$inst_name has no group in the skew schedule."
+    }
+    if {$net_name ne [$root getName]} {
+        utl::error FLW 934 "$inst_name was clocked by $net_name, not by core_clk."
+    }
+    dict lappend groups [lindex $scheduled 0] [list $inst_name [lindex $scheduled 1]]
+}
+
+set spines {}
+dict for {group members} $groups {
+    set spine_net [odb::dbNet_create $block ${group}_spine]
+    $spine_net setSigType CLOCK
+    set x_total 0
+    set y_total 0
+    foreach member $members {
+        lassign $member inst_name offset
+        set pin [[$block findInst $inst_name] findITerm clk]
+        set net [odb::dbNet_create $block ${inst_name}_clock]
+        $net setSigType CLOCK
+        set buffer [odb::dbInst_create $block $leaf_master ${inst_name}_clock_buffer]
+        [$buffer findITerm A] connect $spine_net
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+        set box [$pin getBBox]
+        $buffer setLocation [expr {[$box xMin] - $microns}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        incr x_total [$box xMin]
+        incr y_total [$box yMin]
+    }
+    set count [llength $members]
+    set spine [odb::dbInst_create $block [$db findMaster [lindex $sizes 0]] ${group}_spine_buffer]
+    [$spine findITerm Y] connect $spine_net
+    $spine setLocation [expr {$x_total / $count}] [expr {$y_total / $count}]
+    $spine setPlacementStatus PLACED
+    set target [expr {$reference + [lindex $members 0 1]}]
+    lappend spines [list $group $spine [lmap member $members {lindex $member 0}] $target]
+}
+detailed_placement
+
+proc connect_tap {buffer tap master} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [$tap getNet]
+    if {[[$buffer getMaster] getName] ne $master} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+}
+
+# Returns the tap and root size whose estimated arrival lies closest to the target.
+proc best_choice {buffer target own_delay wire_rate taps reach sizes} {
+    set current [dict get $sizes [[$buffer getMaster] getName]]
+    set best ""
+    set best_error 1e9
+    foreach entry $taps {
+        lassign $entry tap tap_arrival
+        set span [distance $buffer [$tap getInst]]
+        if {$span > $reach} {
+            continue
+        }
+        dict for {master extra} $sizes {
+            set estimate [expr {$tap_arrival + $wire_rate * $span + $own_delay + $extra - $current}]
+            set error [expr {abs($estimate - $target)}]
+            if {$error < $best_error} {
+                set best [list $tap $master]
+                set best_error $error
+            }
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 935 "No core_clk tap within reach of [$buffer getName]."
+    }
+    return $best
+}
+
+proc mean_arrival {members} {
+    set total 0.0
+    foreach inst_name $members {
+        set total [expr {$total + [arrival $inst_name/clk]}]
+    }
+    return [expr {$total / [llength $members]}]
+}
+
+set wire_rate [expr {0.3 / $microns}]
+foreach entry $spines {
+    lassign $entry group spine members target
+    connect_tap $spine {*}[best_choice $spine $target 110.0 $wire_rate $taps $reach $sizes]
+}
+
+# Four passes. The choice that came closest is kept for each spine.
+set kept [dict create]
+for {set pass 1} {$pass <= 4} {incr pass} {
+    estimate_parasitics -placement
+    foreach entry $spines {
+        lassign $entry group spine members target
+        set tap [[[$spine findITerm A] getNet] getFirstOutput]
+        set tap_arrival [arrival [pin_name $tap]]
+        set span [distance $spine [$tap getInst]]
+        if {$span > 0} {
+            set wire_rate [expr {max(0.0, ([arrival [$spine getName]/A] - $tap_arrival) / $span)}]
+        }
+        set measured [mean_arrival $members]
+        set miss [expr {abs($measured - $target)}]
+        utl::info FLW 937 [format "Pass %d, %s: %s on %s, mean arrival %.1f ps, target %.1f ps." \
+            $pass $group [[$spine getMaster] getName] [[$tap getInst] getName] $measured $target]
+        if {![dict exists $kept $group] || $miss < [lindex [dict get $kept $group] 2]} {
+            dict set kept $group [list $tap [[$spine getMaster] getName] $miss]
+        }
+        if {$miss > 2.0} {
+            set own_delay [expr {$measured - [arrival [$spine getName]/A]}]
+            connect_tap $spine {*}[best_choice $spine $target $own_delay $wire_rate $taps $reach $sizes]
+        }
+    }
+}
+foreach entry $spines {
+    lassign $entry group spine members target
+    connect_tap $spine {*}[lrange [dict get $kept $group] 0 1]
+}
+
+set hung {}
+foreach entry $spines {
+    lassign $entry group spine members target
+    foreach inst_name $members {
+        lappend hung [list $inst_name $spine $target]
+    }
+}
+
+estimate_parasitics -placement
+foreach entry $hung {
+    lassign $entry inst_name buffer target
+    set measured [arrival $inst_name/clk]
+    utl::info FLW 936 [format "%s: target %.1f ps, arrival %.1f ps." $inst_name $target $measured]
+}
+
+# TIMING REPAIR
+# The SDC is read again now that the tree exists, so that the port budgets count from the
+# tree's mean arrival, and the RAMs lose the latency they had before the tree.
+unset_clock_latency [get_pins {*.u_table_*.u_macro/clk}]
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+global_connect
