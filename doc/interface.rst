@@ -310,6 +310,8 @@ Meeting rules
      - The write wins the slot and the read follows in a later slot, so the read returns the stepped entry.
    * - host snapshot read and capture
      - Capture writes only the active buffer and the host reads only the readable one, so they never meet. A read while no buffer is readable returns 0.
+   * - write to the step fields of ``LMS_CFG`` while a table update is pending
+     - The pending update applies the step sizes in force when it was posted. The new sizes apply from the next posting.
    * - register request during core reset
      - waits, served after the reset
    * - register write to ``ALIGN``, ``KNEE``, ``GAIN_RATIO`` or ``OFFSET_B`` while running

@@ -562,6 +562,7 @@ module sogamoso_dfe_tb;
   int          sb_short = 0;
   int          sb_mismatch_reports = 0;
   longint      sb_last_word = -1;       // read word index of the last output word of a burst
+  longint      sb_last_read = -1;       // last read word that the tail of that burst depends on
   real         word_latency;
   real         worst_latency = 0.0;
   longint      latency_words = 0;
@@ -790,6 +791,7 @@ module sogamoso_dfe_tb;
           if (all_ok) begin
             found = 1'b1;
             sb_last_word = sb_r + obs_data.size() - 1;
+            sb_last_read = last;
             for (int j = 0; j < obs_data.size(); j++) begin
               void'(word_check(sb_r + j, obs_data[j], obs_time[j], sb_first, last, 1'b0));
               latency_assert(sb_r + j);
@@ -1742,6 +1744,7 @@ module sogamoso_dfe_tb;
     core_reset(15.0);
     for (int t = 0; t < 16; t += 3)
       reg_write(table_addr(t, 10 + t), {4'd0, ideal_entry(10 + t)});
+    write_skew_mismatch(2000);
     wait_running(3000.0, "after stream error recovery");
     expect_status(32'h07, 32'h03, "STREAM_ERR cleared by core reset");
   endtask
@@ -1754,10 +1757,14 @@ module sogamoso_dfe_tb;
   endfunction
 
   // The word that breaks the alternation and every later one must stay off hist_data. Words
-  // still in the pipeline may be dropped as hist_valid falls.
+  // still in the pipeline may be dropped as hist_valid falls. The breaking word must not be read
+  // either, so no output sample may take it as a future sample of the differentiator.
   task automatic check_last_word(input longint broken, input string what);
     if (sb_last_word >= broken || sb_last_word < broken - 8)
       fail($sformatf("%s: last output word is read word %0d, frame broken at word %0d", what, sb_last_word, broken));
+    if (sb_last_read >= broken)
+      fail($sformatf("%s: the last output words depend on read word %0d, frame broken at word %0d", what, sb_last_read, broken));
+    $display("NOTE %s: frame broken at word %0d, last output word %0d, last word read %0d", what, broken, sb_last_word, sb_last_read);
   endtask
 
   task automatic test_frame_errors();
@@ -1767,6 +1774,9 @@ module sogamoso_dfe_tb;
     bring_up(0.5, 0.2);
     table_init();
     write_table_mismatch(1);
+
+    // Large coefficients make the tail of each burst show which words were read
+    write_skew_mismatch(2000);
     sb_start(SB_EXACT);
     wait_ns(400.0);
 
@@ -1799,6 +1809,66 @@ module sogamoso_dfe_tb;
     stream_error_checks("frame of A stuck low");
     check_last_word(first_break(0, w), "frame of A stuck low");
     pass("stuck-low frame of A: hist_valid off, STREAM_ERR set, register port and tables served");
+
+    wait_ns(300.0);
+    snapshot_break(256, "frame of A broken after 256 captured words");
+    write_skew_mismatch(2000);
+    snapshot_break(255, "frame of A broken after 255 captured words");
+  endtask
+
+  // Capture is armed while both converters are in reset, so that buffer word 0 is the first
+  // word read after it. The frame of A then breaks on the word after the given count.
+  task automatic snapshot_break(input int words, input string what);
+    logic [127:0] word;
+    longint       first;
+    longint       w;
+    real          t0;
+    expect_running = 1'b0;
+    fork
+      joint_converter_reset(400.0, 0.2, 0.0, 0.0);
+      begin
+        wait_ns(100.0);
+        reg_write(CTRL_ADDR, SNAP_EN);
+      end
+    join
+
+    t0 = $realtime;
+    while (sb_aligned !== 1'b1 && $realtime - t0 < 3000.0)
+      @(negedge core_clk);
+    if (sb_aligned !== 1'b1) begin
+      fail($sformatf("%s: output did not return after the joint reset", what));
+      return;
+    end
+    first = sb_first;
+    w = first + words;
+    if (conv_word[0] > w - 8)
+      fail($sformatf("%s: converter A already at word %0d, too late to break word %0d", what, conv_word[0], w));
+    frame_force_a[w] = (w[0] == 1'b1);
+
+    while (conv_word[0] < w + 8)
+      @(negedge core_clk);
+    repeat (60) @(negedge core_clk);
+    forbid_valid = 1'b1;
+    forbid_reported = 1'b0;
+    expect_status(32'h26, (words == 256) ? 32'h24 : 32'h04, what);
+    if (words == 256) begin
+      read_snap_word(0, 1'b1, word);
+      if (word !== snapshot_word(first))
+        fail($sformatf("%s: snapshot word 0 reads %032h, first read word %0d was %032h", what, word, first, snapshot_word(first)));
+      read_snap_word(255, 1'b1, word);
+      if (word !== snapshot_word(w - 1))
+        fail($sformatf("%s: snapshot word 255 reads %032h, word %0d before the break was %032h", what, word, w - 1, snapshot_word(w - 1)));
+    end
+    check_last_word(w, what);
+    if (words == 256)
+      pass($sformatf("%s: the readable buffer holds read words %0d to %0d", what, first, w - 1));
+    else
+      pass($sformatf("%s: SNAP_READY low, the breaking word was not captured", what));
+
+    forbid_valid = 1'b0;
+    joint_converter_reset(10.0, 0.2, 0.0, 0.0);
+    core_reset(15.0);
+    wait_running(3000.0, "after stream error recovery");
   endtask
 
   // ALIGN
@@ -2484,6 +2554,124 @@ module sogamoso_dfe_tb;
     return highs == 4 && lows == 4;
   endfunction
 
+  // Level patterns in codes above the first code of a segment, listed from role 0. Role 0 of the
+  // starved pattern sits one segment up, so it has no hits in the pattern's segment. In the tie
+  // pattern roles 1 and 7 sit one segment up, role 3 has a zero error and role 0 an error of -24
+  // codes, which gives three positive, three zero and two negative counts.
+  int starved_pattern [8] = '{21, 2, 6, 8, 14, 4, 7, 9};
+  int tie_pattern [8] = '{4, 16, 14, 10, 6, 1, 14, 16};
+  logic [27:0] table_expected [16][64];
+  int          pattern_moves = 0;       // entries that the visits so far were expected to step
+
+  function automatic void place_pattern(input int x, input int segment, input int pattern [8], input int rotation);
+    level[x] = real'(16 * segment);
+    for (int s = 0; s < 8; s++)
+      mis_offset[x][s] = real'(pattern[(s + 8 - rotation) % 8]);
+  endfunction
+
+  // In a noiseless level scene with zero skew coefficients every counted sample of a sub-ADC has
+  // the same error, so a count is its error sign times its hits. The patterns give the same
+  // decision for any hit numbers. MIN_HITS is 0 or 1, so only a sub-ADC outside the segment
+  // can fall short.
+  function automatic void pattern_decision(input int x, input int segment, input int min_hits,
+                                           output int offset_dir [8], output int slope_dir [8]);
+    int          code [8];
+    int          y [8];
+    int          offset_count [8];
+    int          slope_count [8];
+    int          error;
+    bit          short;
+    logic [27:0] entry;
+    short = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      code[s] = int'(level[x] + mis_offset[x][s]);
+      entry = table_expected[8 * x + s][code[s] / 16];
+      y[s] = offset_of(entry) + ((slope_of(entry) * (code[s] % 16)) >>> 7);
+    end
+    for (int s = 0; s < 8; s++) begin
+      error = 2 * y[s] - y[(s + 7) % 8] - y[(s + 1) % 8];
+      if (code[s] / 16 == segment) begin
+        offset_count[s] = (error > 0) ? 1 : ((error < 0) ? -1 : 0);
+        slope_count[s] = (code[s] % 16 >= 8) ? offset_count[s] : -offset_count[s];
+      end else begin
+        offset_count[s] = 0;
+        slope_count[s] = 0;
+        short |= (min_hits > 0);
+      end
+    end
+    if (short || !zero_sum_decision(offset_count, offset_dir))
+      for (int s = 0; s < 8; s++)
+        offset_dir[s] = 0;
+    if (short || !zero_sum_decision(slope_count, slope_dir))
+      for (int s = 0; s < 8; s++)
+        slope_dir[s] = 0;
+  endfunction
+
+  function automatic bit segments_ideal(input int x, input int segment);
+    for (int s = 0; s < 8; s++)
+      if (table_expected[8 * x + s][segment] !== ideal_entry(segment) ||
+          table_expected[8 * x + s][segment + 1] !== ideal_entry(segment + 1))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // One window on a pattern placed a few segments ahead of each pointer, on two segments that are
+  // still on the ideal line. Only even segments are used, so that for role 0 of the tie pattern
+  // twice the code and the neighbour sum lie on either side of an odd multiple of 32 codes. After
+  // the pointers have moved on, the table of the sub-ADC in role 0 is read, or every table with
+  // all_tables set. OFS_STEP is 4 and SLOPE_STEP 2.
+  task automatic pattern_visit(input int pattern [8], input int rotation, input int min_hits, input bit all_tables,
+                               input string what);
+    logic [31:0] data;
+    logic [27:0] entry;
+    int          segment [2];
+    int          distance;
+    int          offset_dir [8];
+    int          slope_dir [8];
+    int          t;
+    bit          passed;
+    real         t0;
+    reg_read(LMS_STATUS_ADDR, data);
+    for (int x = 0; x < 2; x++) begin
+      segment[x] = (int'((x == 0) ? data[5:0] : data[13:8]) + 7) & 62;
+      for (int tries = 0; tries < 32 && !segments_ideal(x, segment[x]); tries++)
+        segment[x] = (segment[x] + 2) & 62;
+      place_pattern(x, segment[x], pattern, rotation);
+    end
+
+    t0 = $realtime;
+    do begin
+      reg_read(LMS_STATUS_ADDR, data);
+      passed = 1'b1;
+      for (int x = 0; x < 2; x++) begin
+        distance = (int'((x == 0) ? data[5:0] : data[13:8]) - segment[x]) & 63;
+        passed &= distance >= 2 && distance < 32;
+      end
+    end while (!passed && $realtime - t0 < 10000.0);
+    if (!passed)
+      fail($sformatf("%s: pointers at %0d and %0d did not pass segments %0d and %0d", what, data[5:0], data[13:8], segment[0], segment[1]));
+
+    for (int x = 0; x < 2; x++)
+      for (int e = segment[x]; e <= segment[x] + 1; e++) begin
+        pattern_decision(x, e, min_hits, offset_dir, slope_dir);
+        for (int s = 0; s < 8; s++)
+          pattern_moves += (offset_dir[s] != 0 || slope_dir[s] != 0);
+        for (int s = 0; s < 8; s++)
+          table_expected[8 * x + s][e] = {12'(slope_of(table_expected[8 * x + s][e]) - 2 * slope_dir[s]),
+                                          16'(offset_of(table_expected[8 * x + s][e]) - 4 * offset_dir[s])};
+      end
+
+    for (int x = 0; x < 2; x++)
+      for (int s = 0; s < 8; s++)
+        if (all_tables || s == rotation) begin
+          t = 8 * x + s;
+          read_entry(t, segment[x], entry);
+          if (entry !== table_expected[t][segment[x]])
+            fail($sformatf("%s, rotation %0d: TABLE[%0d][%0d] reads %07h, expected %07h", what, rotation, t, segment[x], entry,
+                           table_expected[t][segment[x]]));
+        end
+  endtask
+
   task automatic test_estimator_steps();
     logic [31:0] data;
     logic [31:0] held [2];
@@ -2502,6 +2690,37 @@ module sogamoso_dfe_tb;
     int          target;
     logic [27:0] written;
     logic [27:0] entry;
+    // One sub-ADC at a time without hits in the segment. Skew coefficients are still zero.
+    scene = SCENE_LEVEL;
+    ideal_converters();
+    noise_amp[0] = 0.0;
+    noise_amp[1] = 0.0;
+    table_init();
+    for (int t = 0; t < 16; t++)
+      for (int e = 0; e < 64; e++)
+        table_expected[t][e] = ideal_entry(e);
+    reg_write(LMS_CFG_ADDR, lms_cfg(5, 0, 4, 2, 1));
+    reg_write(CTRL_ADDR, TABLE_EN);
+    pattern_moves = 0;
+    pattern_visit(starved_pattern, 0, 0, 1'b1, "MIN_HITS 0, one sub-ADC without hits");
+    if (pattern_moves == 0)
+      fail("the starved pattern gives no decision with MIN_HITS 0");
+    reg_write(LMS_CFG_ADDR, lms_cfg(5, 1, 4, 2, 1));
+    for (int rotation = 0; rotation < 8; rotation++)
+      pattern_visit(starved_pattern, rotation, 1, 1'b0, "MIN_HITS 1, one sub-ADC without hits");
+    pass($sformatf("one sub-ADC without hits: MIN_HITS 0 stepped %0d entries, MIN_HITS 1 skipped the segment with each sub-ADC of A and B in turn",
+                   pattern_moves));
+
+    // Fourth and fifth offset counts tied, with a zero error and a large negative error among them
+    reg_write(LMS_CFG_ADDR, lms_cfg(5, 0, 4, 2, 1));
+    pattern_moves = 0;
+    for (int rotation = 0; rotation < 8; rotation++)
+      pattern_visit(tie_pattern, rotation, 0, 1'b0, "offset counts tied");
+    if (pattern_moves == 0)
+      fail("the tie pattern gives no slope decision");
+    freeze_estimator();
+    pass($sformatf("tied offset counts in 8 rotations: no offset step, %0d slope steps expected, the tables read back agree", pattern_moves));
+
     scene = SCENE_RAMP;
     ideal_converters();
     noise_amp[0] = 0.0;
