@@ -28,6 +28,16 @@ Bring-up
 A reset of one converter alone, or a stopped converter clock, drops ``hist_valid`` until both
 converters are reset together again. A core reset alone keeps the pairing and the tables.
 
+Asynchronous inputs
+-------------------
+
+The four reset ports need no timing against any clock. Each can be asserted at any time and is
+released inside the block through its own synchronizer. Note that a domain takes its reset only
+while its clock runs, because the synchronizer's output passes two plain flops. ``scan_mode`` and
+``scan_en`` are taken as static and must stay at 0 in functional use. In scan shift the reset
+synchronizers are bypassed, so the tester must drive each reset port as an input of its own clock,
+no later than 4 ns after the edge.
+
 Floorplan and pins
 ------------------
 
@@ -36,3 +46,38 @@ outputs on the east edge, the register port on the east half of the north edge, 
 ``core_rst_n`` at the centre of the north edge and the scan ports on the east half of the south
 edge. A third of the M7 tracks are left free for the SoC's laser-trigger and timestamp buses in
 north-south bands of at most 30 um. The block's supply pins are on M8 and M9 straps.
+
+Supply feed
+-----------
+
+The M9 supply straps run north-south and the M8 straps east-west. Both are 1.6 um wide, with one
+``VDD`` and one ``VSS`` strap in every 21.6 um. We ask the SoC to feed both rails from above, with
+bumps that land on the block's M9 straps at the points below. Coordinates are from the lower-left
+corner of the die, with the block in R0.
+
+.. list-table:: Feed points on M9
+   :header-rows: 1
+
+   * - rail
+     - pitch (um)
+     - x (um)
+     - y (um)
+     - points
+   * - ``VDD``
+     - 43.2 x 43.2
+     - 10.656, 53.856, 97.056, 140.256, 183.456
+     - 9.360, 52.560, 95.760
+     - 15
+   * - ``VSS``
+     - 43.2 x 43.2
+     - 29.056, 72.256, 115.456, 158.656, 201.856
+     - 27.760, 70.960, 114.160
+     - 15
+
+Each point is the centre of a crossing of the rail's M9 strap with its M8 strap, where the via
+array between the two layers spreads the current into both. The pitch is twice the strap pitch, so
+every second strap of a rail is fed and each point serves about 43 by 43 um of core. The ``VSS``
+array is offset by 18.4 um in x and y, so the two rails alternate across the bump field.
+
+These points are also the sources of the sign-off drop analysis, whose limit is 3% of the supply on
+each rail. That analysis has not run yet, because it needs the routed block.

@@ -109,7 +109,91 @@ name = "scan_in"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 
+# In functional mode the scan ports keep a delay of their chain's clock, so that every port has
+# one: 0.4 ns on the core and converter chains, 4 ns on the cfg_clk chain (15).
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
 [[timing.port]]
 name = "scan_out"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_a.write_gray", "u_rx_a.write_pointer[3]", "u_rx_b.write_gray"]
+reason = "Gray write pointers of the converter FIFOs, one bit changing a word, each bit through its own sync_bit into core_clk. The top Gray bit equals the binary one, so synthesis keeps a single flop for it in converter A"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_a.entry", "u_rx_b.entry"]
+reason = "FIFO words are selected by read_index, which follows the synchronized write pointers, so a word is read only after its pointer has passed the synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_level", "u_reg_file.done"]
+reason = "register handshake levels, the request into core_clk and done back into cfg_clk, each through sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_we", "u_reg_port.request_addr", "u_reg_port.request_wdata"]
+reason = "request fields are held from acceptance until done is seen, and the core loads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_file.read_data"]
+reason = "read data is held from the end of an access until the next one, and reg_port loads it only on the synchronized done"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset port asserts its own reset_sync asynchronously and is released through its two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_adc_a.rst", "u_reset_adc_b.rst"]
+reason = "converter-side reset states into core_clk through u_sync_reset_a and u_sync_reset_b, for the pairing rule"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode", "scan_en"]
+reason = "test inputs, held at 0 in functional use and driven only by the tester in scan test"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "adc_a_rst_n", "adc_b_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so in shift each reset port drives the two retiming flops of its domain directly and is timed as an input of that domain"
+
+# POWER
+# SoC bumps on a 43.2 um square per rail, one source at each bump's landing on an M9 strap
+[power]
+sources.VDD = [
+    ["M9", 10.656, 9.360], ["M9", 53.856, 9.360], ["M9", 97.056, 9.360], ["M9", 140.256, 9.360], ["M9", 183.456, 9.360],
+    ["M9", 10.656, 52.560], ["M9", 53.856, 52.560], ["M9", 97.056, 52.560], ["M9", 140.256, 52.560], ["M9", 183.456, 52.560],
+    ["M9", 10.656, 95.760], ["M9", 53.856, 95.760], ["M9", 97.056, 95.760], ["M9", 140.256, 95.760], ["M9", 183.456, 95.760],
+]
+sources.VSS = [
+    ["M9", 29.056, 27.760], ["M9", 72.256, 27.760], ["M9", 115.456, 27.760], ["M9", 158.656, 27.760], ["M9", 201.856, 27.760],
+    ["M9", 29.056, 70.960], ["M9", 72.256, 70.960], ["M9", 115.456, 70.960], ["M9", 158.656, 70.960], ["M9", 201.856, 70.960],
+    ["M9", 29.056, 114.160], ["M9", 72.256, 114.160], ["M9", 115.456, 114.160], ["M9", 158.656, 114.160], ["M9", 201.856, 114.160],
+]
