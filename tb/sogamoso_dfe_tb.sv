@@ -879,9 +879,15 @@ module sogamoso_dfe_tb;
   int          access_cycles_max = 0;
   bit          ack_timeout = 1'b0;
 
+  // Assertion of cfg_rst_n takes effect within 3 cfg_clk cycles, and a netlist's flops start at
+  // any value, so the port is judged from the fourth edge after power-up.
+  int          cfg_edges = 0;
+
   always @(posedge cfg_clk) begin
     #0.5;
-    if (cfg_ack === 1'b1) begin
+    if (cfg_edges < 3) begin
+      cfg_edges++;
+    end else if (cfg_ack === 1'b1) begin
       ack_pulses++;
       if (!request_open)
         fail("cfg_ack with no request open");
