@@ -74,7 +74,7 @@ found, its severity, the fix now in the specification, and the test or run that 
      - Rotated snapshot RAMs put their M4 supply pins parallel to M5, so the macro grid missed VSS.
      - medium
      - both snapshot RAMs upright (R0 and MY)
-     - floorplan check (orientation); ``signoff`` macros and grid not run yet
+     - floorplan check (orientation); ``signoff`` macros passed on run 012's global-route database. Detailed routing has not reached every RAM pin yet (runs 010 to 012).
    * - DR-13
      - The 1.6 : 1 ratio was applied to the core, so any die margin over 0.9 um failed the outline.
      - medium
@@ -84,7 +84,7 @@ found, its severity, the fix now in the specification, and the test or run that 
      - Reset ports and the held read data had no crossing entries, so the crossing check had nothing to hold them to.
      - low
      - a reset entry for each reset port, ``cfg_rdata`` held data listed as qualified
-     - ``signoff`` crossings in both modes, not run yet
+     - ``signoff`` crossings, 11 of 11 items on run 012's global-route database; the command searched functional mode only, because shift mode only shifts scan chains
    * - DR-15
      - A lone converter reset cleared the pairing state, and a later core reset set it again, so misaligned A and B samples were output as valid.
      - high

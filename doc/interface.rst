@@ -151,7 +151,7 @@ no acknowledge is given for it. If ``core_rst_n`` is asserted during an access, 
 served again after the core reset ends; a write is then done twice.
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes, with a normal
-``cfg_ack``. Fields not listed read 0.
+``cfg_ack``. Fields not listed read 0, and writes to them are ignored.
 
 Registers
 ---------

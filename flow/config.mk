@@ -66,3 +66,8 @@ export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.txt
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# Buffers added by repair at global route join the supply nets (signoff's grid check found 180
+# supply pins of such buffers on no net in run 012).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl

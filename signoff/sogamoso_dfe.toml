@@ -25,6 +25,12 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
+# NETLIST
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has bits 31 to 28, and writes to bits outside a register's fields are ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -15,10 +15,11 @@ proc instances_of {master_name} {
 }
 
 # The router found no path to any pin of the mirrored snapshot RAM (DRT-0255, runs 010 and 011)
-# while its pin edge lay in the east half of a global-route cell. Moved 0.75 um west or 2 um east
-# it routed, and the mirrored table RAMs, whose pin edges lie in the west half of a cell, route as
-# placed. A mirrored macro is therefore moved west by whole sites until its pin edge lies in the
-# west half of a cell. Cells are 570 nm from the die origin, as the router's guides show.
+# while its pin edge lay in the east half of a global-route cell, and routed it when moved. A
+# mirrored macro is therefore moved west by whole sites until its pin edge lies in the west half
+# of a cell (cells are 570 nm from the die origin). Run 012 routed the ping RAM so, but stopped
+# on pins of the pong RAM and of the mirrored tables instead, so this rule is not the cure. It is
+# kept because run 012 was built with it.
 proc cell_shift {inst orientation x} {
     if {$orientation ne "MY"} {
         return 0
