@@ -107,7 +107,39 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 009-stock-clock-tree.rst
+   * - 010
+     - work tree after a5b4333
+     - detailed route (stopped, 12 ``DRT-0255``)
+     - +0.0001
+     - 0.0
+     - met (repair margin 10 ps)
+     - 0
+     - -
+     - -
+     - 010-first-route.rst
+   * - 011
+     - work tree after a5b4333
+     - detailed route (stopped, 12 ``DRT-0255``)
+     - +0.00001
+     - 0.0
+     - met (repair margin 10 ps)
+     - 0
+     - -
+     - -
+     - 011-spines-and-ping-access.rst
+   * - 012
+     - c449cd6
+     - detailed route (stopped, 20 ``DRT-0255``)
+     - +0.00005
+     - 0.0
+     - met (repair margin 10 ps)
+     - 0
+     - -
+     - 10,635
+     - 012-route-stops-at-ram-pins.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
 -60 ps, and its hold figure is the worst over SS and FF.
+For runs 010 to 012 the slack figures are the flow's own, with global-route parasitics, because
+none of them finished detailed routing.

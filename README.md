@@ -8,45 +8,65 @@ A background sign-error LMS estimator keeps the 16 tables, 16 skew coefficients,
 B's offset up to date from live returns. The block is one flat level, `sogamoso_dfe`, in ASAP7 at
 1.125 GHz, with 16 table RAMs and two snapshot RAMs.
 
-![Placed block](runs/008-rtl-placed.png)
+![Globally routed block, run 012](runs/012-global-route.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The block is placed. Clock tree with the skew schedule, scan stitching,
-routing and the full `signoff` run have not been done.
+**Status: not signed off, no GDS.** The block is placed with stitched scan chains, has its clock
+tree with the skew schedule and is globally routed with setup and hold met at the flow's own
+estimate (run 012). Detailed routing stops on 20 RAM pins that the router finds no path to
+(`DRT-0255`), so there is no routed database, no GDS and no full `signoff` run on a layout yet.
+RTL freeze is not declared.
 
 ## Targets
 
-Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 008), and the bench of fb38cc8.
+Layout figures come from run 012 (flow of commit c449cd6 on the RTL of a11abf6), read on its
+clock-tree database (clock figures, placement parasitics at SS) and its global-route database
+(cell figures). Bench, coverage and mutant figures come from `signoff` on the bench of c21eb3d.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | at least 4.5 GS/s | 4.5045 GS/s | bench `workload`, `signoff` bench check |
 | latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | bench `workload` |
-| placed setup slack at SS, func | no worse than -0.044 ns at this stage | -0.0003 ns (TNS -0.0003 ns) | run 008 |
-| hold at FF | met | not timed yet (no clock tree) | |
-| hold buffers | under 10% of cell area | none yet, no hold repair before the tree | run 008 |
-| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 008 |
-| utilization at floorplan | 52% | 51.97% | run 008 |
-| cells | about 50,000 planned | 81,546 synthesized (`DIFF_TAPS` = 5) | run 008; counts by length in run 001 |
-| SLVT share | at most 25% of cells | 15.8% of 76,723 cells after placement (`scripts/check_cells.py`) | run 008 |
-| bench mutants | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | `signoff` mutants on the bench of this commit |
-| bench coverage | 90% of lines and branches | 98.3% of lines, 93.9% of branches | `signoff` coverage, aacfc32 |
-| insertion delay, skew, schedule | 350 ps, 80 ps, 20 ps | not built yet | |
-| IR drop | 3% per rail | not run yet | |
+| setup at SS, func | met | +0.051 ps after repair at global route, flow's own estimate; not signed off | run 012 |
+| hold at SS and FF, both modes | met | met at both corners at global route with a 10 ps repair margin, functional SDC with `scan_en` free, flow's own estimate; not signed off | run 012 |
+| hold buffers | under 10% of standard-cell area | 1,238 buffers, 0.85% of 10,635 um2 (`scripts/check_cells.py`) | run 012, global route |
+| SLVT share | at most 25% of cells | 15.6% of 79,142 cells | run 012, global route |
+| `core_clk` insertion delay | at most 350 ps | 335.0 ps latest, 312.4 ps mean (`scripts/check_clock_tree.tcl`) | run 012, clock tree, placement parasitics |
+| skew outside the schedule | at most 80 ps | 36.8 ps | same |
+| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | tables -16.3 ps worst, snapshot +4.1, gain ratio +5.7, pending updates -15.9; LMS group -22.7 ps worst (fails) | same |
+| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 012 |
+| utilization at floorplan | 52% | 51.97% | run 012 |
+| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | run 012 (`scripts/check_floorplan.py`) |
+| scan chains | 16 chains, one domain each | 16 chains of 90 to 581 flops, all 8,360 scan flops | run 012 (`check_floorplan.py`, `tests/scan_shift`) |
+| cells | about 50,000 planned | 81,546 synthesized (`DIFF_TAPS` = 5) | run 001, run 008 |
+| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff` mutants |
+| bench coverage | 90% of lines and branches | 98.3% of lines, 93.9% of branches | `signoff` coverage |
+| IR drop | 3% per rail | not measured: needs the routed block | |
+| DRC, LVS, routed timing | clean, met | not run: no routed block | |
 
 ## Open
 
+- Detailed routing stops with `DRT-0255` on RAM pins (runs 010 to 012): the ping snapshot RAM in
+  runs 010 and 011, the pong RAM and one pin of each mirrored table RAM in run 012. The cause is
+  not found. Run 012's record lists what to try next. Without a routed block there is no GDS, no
+  hand-off views and no full `signoff` run on a layout, and RTL freeze is not declared.
+- `signoff` was run once on run 012's global-route database so that every check ran. Lock,
+  placement, design, size, macros, crossings, bench, coverage, equiv and mutants passed. Those
+  that need routing failed for that reason: routing, parasitics, slack, clocks, electrical, sdc,
+  constrained, exceptions, corners, drc, lvs, power and ir. Grid (supply pins of buffers added at
+  global route), structure (four unread `cfg_wdata` bits) and gatesim (a bench check before reset
+  could act) failed too; each is fixed, and gatesim passed 22 of 22 afterwards, but grid and
+  structure have not been run again on a new database. `signoff/pending` lists every miss.
+- The LMS group of the skew schedule names every estimator register (2,553 flops), and its
+  earliest member arrives 22.7 ps before the reference, against 20 ps.
 - The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
   padded or cut; run 001 has the counts.
-- Clock tree, skew schedule, scan chains, routing, IR drop, DRC, LVS, crossings, equivalence and
-  gate-level simulation have not run. The scan shift simulation is not written yet. The
-  four-state reset simulation (`tests/reset_x`) runs on the synthesized netlist only.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates.
-- CI takes about 27 minutes from a clean clone, most of it synthesis and placement, against the
+- CI takes about 30 minutes from a clean clone, most of it synthesis and placement, against the
   20 aimed at.
 
 ## Known weaknesses
@@ -58,24 +78,26 @@ Figures come from the RTL of commit a11abf6, placed by the flow of 64ce28c (run 
 - While `OFFSET_B` converges, the gain ratio dips by about 0.1% (model, 2-code B offset).
 - On live returns B's skew statistic is weak at 1/16 of A's amplitude; B's skew loop is tested
   on a noiseless ramp only.
-- The mapper in synthesis relaxes paths up to the slowest one, so the table write path (+56 ps
-  before placement) moves by about 40 ps from one synthesis to the next.
-- Three of the 30 mutants over all modules and five of the 20 in control logic survive the bench.
-  The pong RAM's clock inverted is equivalent in zero-delay simulation. The others change the
-  estimator's error sign at single values, converter B's hit count at the `MIN_HITS` boundary,
-  the words that snapshot and estimator see after a frame error, or behaviour outside the
-  interface's rules (a request sooner than 8 `cfg_clk` cycles after reset, `SLOPE_STEP`
-  rewritten while an update is pending).
-- The bench's `MIN_HITS` sweep and its check of the last word before a frame error have not been
-  seen to fail on a bad design.
-- Run 007 showed -11.8 ps of hold at the pong snapshot RAM's write data with ideal clocks, and
-  run 008 has nine pins over the 320 ps slew limit. Both are for the repair after the clock tree.
+- The mapper in synthesis relaxes paths up to the slowest one, so the table write path moves by
+  about 40 ps from one synthesis to the next.
+- One of the 30 mutants over all modules and three of the 20 in control logic survive. The pong
+  RAM's clock inverted and a lane's `host_stage` left out of reset are equivalent at the ports.
+  `reg_port` taking a request while `done` is still high differs only with a core clock slower
+  than about 5.3 ns. A slope step size taken every cycle instead of at posting differs only when
+  `LMS_CFG` is written while an update is pending; the interface notes now state that case, but
+  no bench check covers it yet.
+- The bench's tied-count and MIN_HITS patterns were placed with the mutants in mind, and MIN_HITS
+  is tested at 0 and 1 only.
+- The scan shift simulation runs all clocks in phase and accepts either polarity of a chain, so a
+  link between domains or a swapped pair of flops would pass it. `check_floorplan.py` traces the
+  chains and their clock domains in the database.
+- The insertion delay includes the SDC's driving cell on the `core_clk` pin.
 
 ## Use
 
 The test command is `bash .ci/run`, which runs `make ci`. The project needs the installed `signoff`
 command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, Yosys with
-`read_slang`, Verilator, and Python 3 with numpy and pytest.
+`read_slang`, Verilator, Icarus Verilog, and Python 3 with numpy and pytest.
 
 | command | what it does |
 |---|---|
@@ -85,6 +107,10 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 | `make model-test` | reference model studies |
 | `make reset-x` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make signoff` | the whole flow and a full `signoff` run |
+| `make route`, `make finish` | the flow through detailed routing, and to GDS |
+| `make scan-shift` | shift through every chain of the final netlist, with a cut link and a bad chain list that must fail |
+| `make own-checks` | floorplan, scan, cell-mix and clock-tree checks on the final database with their bad cases, the reset simulation and the scan shift |
+| `make handoff` | GDS, abstract LEF, a Liberty view for each corner (one session each), netlist, SPEF, both SDCs and the skew schedule with its measured arrivals, in `build/handoff` |
+| `make signoff` | the whole flow, a full `signoff` run, the own checks and the hand-off views |
 
 Every run that decided something is recorded in [runs/](runs/README.rst).
