@@ -77,10 +77,15 @@ routing would fail::
     PASS  equiv        6 of 6 items passed, 300 s
     FAIL  gatesim      0 of 22 items passed, 985 s
     PASS  mutants      2 of 2 items passed, 1302 s
+    PASS  rtl          6 of 6 items passed, 2386 s
+    PASS  goals        5 of 5 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL grt (not signed off): 12 passed; failed: gatesim, structure, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Parasitics, slack, clocks, electrical, sdc, constrained, exceptions and corners stopped with
 "extraction found no routed net", drc and lvs for want of a GDS, and power and ir for want of
-routing. Three failures were not about routing:
+routing, and record because no run of the configuration has been recorded in ``runs/signoff.csv``.
+Three failures were not about routing:
 
 - grid: 180 supply pins of buffers that repair added at global route were on no net. The flow now
   runs ``global_connect`` after global route.

@@ -55,12 +55,13 @@ clock-tree database (clock figures, placement parasitics at SS) and its global-r
   not found. Run 012's record lists what to try next. Without a routed block there is no GDS, no
   hand-off views and no full `signoff` run on a layout, and RTL freeze is not declared.
 - `signoff` was run once on run 012's global-route database so that every check ran. Lock,
-  placement, design, size, macros, crossings, bench, coverage, equiv and mutants passed. Those
-  that need routing failed for that reason: routing, parasitics, slack, clocks, electrical, sdc,
-  constrained, exceptions, corners, drc, lvs, power and ir. Grid (supply pins of buffers added at
-  global route), structure (four unread `cfg_wdata` bits) and gatesim (a bench check before reset
-  could act) failed too; each is fixed, and gatesim passed 22 of 22 afterwards, but grid and
-  structure have not been run again on a new database. `signoff/pending` lists every miss.
+  placement, design, size, macros, crossings, bench, coverage, equiv, rtl, mutants and goals
+  passed. Routing, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, corners,
+  drc, lvs, power and ir failed for want of a routed block, and record for want of a recorded
+  run. Grid (supply pins of buffers added at global route), structure (four unread `cfg_wdata`
+  bits) and gatesim (a bench check made before reset could act) failed too. Each of these three
+  is fixed, and gatesim passed 22 of 22 afterwards, but grid and structure have not run again on
+  a new database. `signoff/pending` lists every miss.
 - The LMS group of the skew schedule names every estimator register (2,553 flops), and its
   earliest member arrives 22.7 ps before the reference, against 20 ps.
 - The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
