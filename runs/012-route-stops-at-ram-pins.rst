@@ -50,7 +50,9 @@ RAMs did not::
     ( 669 624 3 ) (Idx) / ( 103740 89820 ) (coords)
     [ERROR DRT-0255] Maze Route cannot find path of net g_lane\[2\].u_lane_a.g_step\[0\].entry\[14\] in worker of routeBox ( 99750 87780 ) ( 103740 91770 ).
 
-In runs 010 and 011 the router had stopped before it reached the table column, so the table pins
+A second routing of the same database (6 threads) stopped on the same 11 pong pins, so the
+failure is repeatable for a given database. In runs 010 and 011 the router had stopped before it
+reached the table column, so the table pins
 were never tried there. The fault is therefore not tied to the mirrored orientation or to the pin
 edge's place in a route cell, and the rule that moved the ping RAM is not its cure. In every
 failure the router's source point lies on M4 at the edge of the routing box, and the pin is an M4
