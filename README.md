@@ -25,7 +25,7 @@ RTL freeze is not declared.
 
 Layout figures come from run 012 (flow of commit c449cd6 on the RTL of a11abf6), read on its
 clock-tree database (clock figures, placement parasitics at SS) and its global-route database
-(cell figures). Bench, coverage and mutant figures come from `signoff` on the bench of c21eb3d.
+(cell figures). Bench, coverage and mutant figures come from `signoff` on the bench of 86af8f7.
 
 | target | limit | measured | from |
 |---|---|---|---|
