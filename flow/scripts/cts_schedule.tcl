@@ -248,6 +248,112 @@ foreach entry $hung {
     utl::info FLW 936 [format "%s: target %.1f ps, arrival %.1f ps." $inst_name $target $measured]
 }
 
+# GATED GROUPS
+# A clock gate whose registers all belong to one group gets the delay that centres their
+# arrivals on the group's offset: a buffer ahead of its clock pin or none, and its drive
+# strength. The LMS counters' gates left their registers up to 22.7 ps early in run 012,
+# against 20 ps allowed. The tree's taps lie a buffer stage apart in arrival, too coarse for that.
+proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    if {[lindex $nets 0] eq "NULL"} {
+        return {}
+    }
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|CLKBUF)} $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend nets $out
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers $inst
+            }
+        }
+    }
+    return $registers
+}
+
+proc arrival_span {registers} {
+    set values [lmap inst $registers {arrival [$inst getName]/CLK}]
+    return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+set gated {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set registers [gated_registers $gate]
+    if {![llength $registers]} {
+        continue
+    }
+    set names [lsort -unique [lmap inst $registers {lindex [scheduled_offset [$inst getName]] 0}]]
+    if {[llength $names] != 1 || [lindex $names 0] eq ""} {
+        continue
+    }
+    set target [expr {$reference + [lindex [scheduled_offset [[lindex $registers 0] getName]] 1]}]
+    lappend gated [list [lindex $names 0] $gate $registers $target]
+}
+
+set delay_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+foreach entry $gated {
+    lassign $entry group gate registers target
+    regexp {^ICGx[^_]*(_.*)$} [[$gate getMaster] getName] -> flavor
+    set clock_pin [$gate findITerm CLK]
+    set tree_net [$clock_pin getNet]
+    set delay_net [odb::dbNet_create $block "[$gate getName]_clock"]
+    $delay_net setSigType CLOCK
+    set delay [odb::dbInst_create $block [$db findMaster [lindex $delay_masters 0]] "[$gate getName]_clock_buffer"]
+    [$delay findITerm A] connect $tree_net
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation {*}[$gate getLocation]
+    $delay setPlacementStatus PLACED
+
+    set kept ""
+    foreach buffer [list none {*}$delay_masters] {
+        $clock_pin disconnect
+        if {$buffer eq "none"} {
+            $clock_pin connect $tree_net
+        } else {
+            $delay swapMaster [$db findMaster $buffer]
+            $clock_pin connect $delay_net
+        }
+        foreach size {ICGx1 ICGx2} {
+            $gate swapMaster [$db findMaster ${size}${flavor}]
+            estimate_parasitics -placement
+            lassign [arrival_span $registers] earliest latest
+            set miss [expr {($earliest + $latest) / 2.0 - $target}]
+            utl::info FLW 938 [format "%s, %s as %s behind %s: registers %.1f to %.1f ps, target %.1f ps." \
+                $group [$gate getName] $size $buffer $earliest $latest $target]
+            if {$kept eq "" || abs($miss) < abs([lindex $kept 2])} {
+                set kept [list $buffer $size $miss]
+            }
+        }
+    }
+
+    lassign $kept buffer size miss
+    $gate swapMaster [$db findMaster ${size}${flavor}]
+    $clock_pin disconnect
+    if {$buffer eq "none"} {
+        $clock_pin connect $tree_net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+    } else {
+        $delay swapMaster [$db findMaster $buffer]
+        $clock_pin connect $delay_net
+    }
+    utl::info FLW 939 [format "%s, %s: %s behind %s, centre %+.1f ps from the target." \
+        $group [$gate getName] $size $buffer $miss]
+}
+
 # TIMING REPAIR
 # The SDC is read again now that the tree exists, so that the port budgets count from the
 # tree's mean arrival, and the RAMs lose the latency they had before the tree.

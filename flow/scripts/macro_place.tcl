@@ -14,26 +14,30 @@ proc instances_of {master_name} {
     return $found
 }
 
-# The router found no path to any pin of the mirrored snapshot RAM (DRT-0255, runs 010 and 011)
-# while its pin edge lay in the east half of a global-route cell, and routed it when moved. A
-# mirrored macro is therefore moved west by whole sites until its pin edge lies in the west half
-# of a cell (cells are 570 nm from the die origin). Run 012 routed the ping RAM so, but stopped
-# on pins of the pong RAM and of the mirrored tables instead, so this rule is not the cure. It is
-# kept because run 012 was built with it.
-proc cell_shift {inst orientation x} {
-    if {$orientation ne "MY"} {
-        return 0
-    }
-    set cell 570
-    set site [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
-    set edge [expr {$x + [[$inst getMaster] getWidth]}]
-    for {set sites 0} {$sites < $cell / $site + 2} {incr sites} {
-        set shift [expr {-$sites * $site}]
-        if {($edge + $shift) % $cell <= $cell / 2} {
-            return $shift
+# The RAMs' M4 pins are reached only by a via to M5, because their obstruction covers the pins.
+# Runs 010 to 012 stopped with DRT-0255 on every RAM whose pins had an M5 track inside them, and
+# routed every RAM whose pins lay between two tracks. Each RAM is therefore moved by less than
+# half a track pitch so that its pins sit centred between two M5 tracks.
+proc track_shift {inst} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+    lassign [$grid getGridPatternX 0] origin count pitch
+    set pin ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set pin [$iterm getBBox]
+            break
         }
     }
-    utl::error FLW 914 "No position found for the pin edge of [$inst getName]."
+    if {$pin eq ""} {
+        utl::error FLW 914 "[$inst getName] has no signal pin."
+    }
+    set width [expr {[$pin xMax] - [$pin xMin]}]
+    set wanted [expr {$origin + ($pitch - $width) / 2}]
+    set shift [expr {($wanted - [$pin xMin]) % $pitch}]
+    if {$shift >= $pitch / 2} {
+        set shift [expr {$shift - $pitch}]
+    }
+    return $shift
 }
 
 # Place one macro and keep cells off its keep-out. The placement blockage is widest on the pin
@@ -44,7 +48,8 @@ proc place_ram {inst site halo} {
     lassign $site x y orientation
     lassign $halo pin_edge side_x side_y
     $inst setOrient $orientation
-    $inst setLocation [expr {[to_dbu $x] + [cell_shift $inst $orientation [to_dbu $x]]}] [to_dbu $y]
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    $inst setLocation [expr {[to_dbu $x] + [track_shift $inst]}] [to_dbu $y]
     $inst setPlacementStatus FIRM
 
     if {$orientation eq "MY"} {
