@@ -119,14 +119,16 @@ check-final-bad: $(RESULTS_DIR)/6_final.odb
 
 # HAND-OFF
 # Each corner's timing view is written in a session of its own, because with both corners loaded
-# the fast view takes the slow corner's clock-to-output.
+# the fast view takes the slow corner's clock-to-output. The views' SDC has no input driving cell.
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
 
 .PHONY: handoff
 handoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.sdc
 	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(RESULTS_DIR)/6_final.sdc > $(RESULTS_DIR)/6_views.sdc
 	for corner in slow fast; do \
-	    $(MAKE) -f $(FLOW_DIR)/Makefile do-generate_abstract CORNERS=$$corner || exit 1; \
+	    CORNERS=$$corner $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/views_$$corner.log \
+	        $(FLOW_DIR)/scripts/write_views.tcl > /dev/null || exit 1; \
 	    cp $(RESULTS_DIR)/$(DESIGN_NAME)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib; \
 	done
 	cp $(RESULTS_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/

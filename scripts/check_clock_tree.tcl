@@ -63,7 +63,7 @@ try {
         if {[dict exists $groups $group]} {
             error "schedule group $group is given twice"
         }
-        dict set groups $group [list $offset $pattern]
+        dict set groups $group [list $offset [split $pattern ,]]
     }
     close $schedule
     if {![dict size $groups]} {
@@ -168,9 +168,13 @@ try {
         set is_ram [[$inst getMaster] isBlock]
 
         set matched {}
+        set plain [string map {\\ {}} $inst_name]
         dict for {group entry} $groups {
-            if {[string match [lindex $entry 1] $inst_name]} {
-                lappend matched $group
+            foreach pattern [lindex $entry 1] {
+                if {[string match $pattern $plain]} {
+                    lappend matched $group
+                    break
+                }
             }
         }
         if {[llength $matched] > 1} {

@@ -11,17 +11,20 @@ while {[gets $file line] >= 0} {
     if {[regexp {^\s*(#|$)} $line]} {
         continue
     }
-    lassign $line group offset members
-    lappend schedule [list $group $offset $members]
+    regexp {^\s*(\S+)\s+(\S+)\s+(\S+)} $line -> group offset members
+    lappend schedule [list $group $offset [split $members ,]]
 }
 close $file
 
 proc scheduled_offset {name} {
     upvar schedule schedule
+    set plain [string map {\\ {}} $name]
     foreach entry $schedule {
-        lassign $entry group offset members
-        if {[string match $members $name]} {
-            return [list $group $offset]
+        lassign $entry group offset patterns
+        foreach pattern $patterns {
+            if {[string match $pattern $plain]} {
+                return [list $group $offset]
+            }
         }
     }
     return {}
