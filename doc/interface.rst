@@ -220,7 +220,7 @@ Reset values apply after a core reset.
      - ``LMS_TIMEOUT``
      - RW
      - 0x1000
-     - bits 15:0, core cycles from posting to free-slot updates
+     - bits 15:0, core cycles from posting to free-slot updates. The waiting time is compared with the register in every cycle, so a lower value releases updates that have already waited longer.
    * - 0x000B
      - ``GAIN_CFG``
      - RW

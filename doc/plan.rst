@@ -469,13 +469,18 @@ most 80 ps. Offsets are counted from the mean arrival of the unscheduled flops.
    * - gain-ratio and B-offset accumulators
      - 0
      - one-cycle loops; an offset would only move their input and output paths
-   * - LMS counters and pending updates
+   * - LMS sign counters (the five counter banks behind the counters' clock gates)
      - 0
-     - local loops
+     - one-cycle counting loops
+   * - pending updates
+     - 0
+     - local loop with the table read
 
 The schedule is kept in ``constraints/skew_schedule.txt``, which the clock-tree step applies and
 the clock-tree check compares with the routed arrivals (20 ps tolerance). The register groups at 0
-are ordinary sinks of the tree, so they only need to stay inside the common skew.
+are ordinary sinks of the tree, so they only need to stay inside the common skew. The estimator's
+other registers (sign decisions, coefficients, timers) are not loops of one cycle and count among
+the unscheduled flops.
 
 We build the tree as follows:
 
@@ -487,6 +492,9 @@ We build the tree as follows:
   BUFx4f by each RAM's clock pin. The root is fed from the tap of the register tree, and given the
   size, that brings the group's mean arrival closest to its offset. The register tree then carries
   one extra load a group.
+- A clock gate whose registers all belong to one group is given the delay that centres them on
+  the group's offset: a buffer ahead of its clock pin or none, and ICGx1 or ICGx2. The tree's
+  taps lie a buffer stage apart in arrival, which is too coarse for a gate.
 - Timing is repaired after the tree with the SDC read again, so that port budgets count from the
   tree's mean arrival and the RAMs lose the latency that modelled the schedule before the tree.
 

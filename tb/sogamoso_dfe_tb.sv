@@ -2694,8 +2694,12 @@ module sogamoso_dfe_tb;
     int          windows_b0;
     int          advance;
     int          target;
+    int          segments [2];
+    int          sign;
+    real         t0;
     logic [27:0] written;
     logic [27:0] entry;
+    logic [27:0] expected;
     // One sub-ADC at a time without hits in the segment. Skew coefficients are still zero.
     scene = SCENE_LEVEL;
     ideal_converters();
@@ -2874,6 +2878,63 @@ module sogamoso_dfe_tb;
     if (span < 2100 || (((windows_b - windows_b0) & 16'hFFFF) - span) > 1 || (span - ((windows_b - windows_b0) & 16'hFFFF)) > 1)
       fail($sformatf("WINDOWS counted %0d windows of A and %0d of B", span, (windows_b - windows_b0) & 16'hFFFF));
     pass($sformatf("WINDOWS: %0d windows of A and %0d of B counted past 2048", span, (windows_b - windows_b0) & 16'hFFFF));
+
+    // Step sizes written while updates are pending
+    // The pattern moves one segment up before the window ends, so the updates of both converters
+    // wait with OFS_STEP 4 and SLOPE_STEP 2 while LMS_CFG is written with 11 and 7.
+    table_init();
+    reg_write(LMS_CFG_ADDR, lms_cfg(9, 8, 4, 2, 1));
+    reg_write(LMS_TIMEOUT_ADDR, 32'd8);
+    reg_write(CTRL_ADDR, TABLE_EN);
+    reg_read(LMS_STATUS_ADDR, data);
+    for (int x = 0; x < 2; x++) begin
+      segments[x] = int'((x == 0) ? data[5:0] : data[13:8]) + 2;
+      if (segments[x] > 60)
+        segments[x] = 2;
+    end
+    set_level_pattern(segments[0], segments[1], 3.0);
+    t0 = $realtime;
+    do
+      reg_read(LMS_STATUS_ADDR, data);
+    while ((int'(data[5:0]) != segments[0] || int'(data[13:8]) != segments[1]) && $realtime - t0 < 10000.0);
+    reg_write(LMS_TIMEOUT_ADDR, 32'hFFFF);
+    wait_ns(100.0);
+    level[0] = real'(16 * (segments[0] + 1) + 12);
+    level[1] = real'(16 * (segments[1] + 1) + 12);
+    wait_ns(600.0);
+    reg_read(LMS_STATUS_ADDR, data);
+    if (int'(data[5:0]) != segments[0] || int'(data[13:8]) != segments[1] || data[31:16] !== 16'hFFFF)
+      fail($sformatf("LMS_STATUS %08h, expected all 16 updates pending on segment %0d of A and %0d of B", data, segments[0], segments[1]));
+    reg_write(LMS_CFG_ADDR, lms_cfg(9, 8, 11, 7, 1));
+
+    // A's updates by lane reads, B's through free slots
+    level[0] = real'(16 * segments[0] + 12);
+    wait_ns(100.0);
+    level[0] = real'(16 * (segments[0] + 1) + 12);
+    reg_read(LMS_STATUS_ADDR, data);
+    if (int'(data[5:0]) != segments[0] + 1 || data[23:16] !== 8'h00 || int'(data[13:8]) != segments[1] || data[31:24] !== 8'hFF)
+      fail($sformatf("LMS_STATUS %08h, expected A's updates written by lane reads and B's still pending", data));
+    reg_write(LMS_TIMEOUT_ADDR, 32'd8);
+    wait_ns(700.0);
+    reg_write(CTRL_ADDR, 32'd0);
+
+    // Old sizes on the held segment, new sizes on the next
+    for (int x = 0; x < 2; x++)
+      for (int s = 0; s < 8; s++) begin
+        sign = (mis_offset[x][s] > 0.0) ? -1 : 1;
+        read_entry(8 * x + s, segments[x], entry);
+        expected = {12'(2048 + 2 * sign), 16'(256 * segments[x] + 4 * sign)};
+        if (entry !== expected)
+          fail($sformatf("TABLE[%0d][%0d] reads %07h, expected %07h from OFS_STEP 4 and SLOPE_STEP 2 at posting, not 11 and 7 written while pending",
+                         8 * x + s, segments[x], entry, expected));
+        read_entry(8 * x + s, segments[x] + 1, entry);
+        expected = {12'(2048 + 7 * sign), 16'(256 * (segments[x] + 1) + 11 * sign)};
+        if (entry !== expected)
+          fail($sformatf("TABLE[%0d][%0d] reads %07h, expected %07h from OFS_STEP 11 and SLOPE_STEP 7 at the next posting",
+                         8 * x + s, segments[x] + 1, entry, expected));
+      end
+    pass($sformatf("LMS_CFG steps written while 16 updates waited: segments %0d of A and %0d of B stepped by the sizes at posting, the next segments by the new sizes",
+                   segments[0], segments[1]));
     expect_status(32'h0F, 32'h03, "STATUS after the estimator steps run");
   endtask
 
