@@ -137,9 +137,19 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - -
      - 10,635
      - 012-route-stops-at-ram-pins.rst
+   * - 013
+     - 08c1c44
+     - detailed route, second iteration (killed, out of memory)
+     - +0.00002
+     - 0.0
+     - met (repair margin 10 ps)
+     - 0
+     - -
+     - -
+     - 013-pins-between-tracks.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
 -60 ps, and its hold figure is the worst over SS and FF.
-For runs 010 to 012 the slack figures are the flow's own, with global-route parasitics, because
+For runs 010 to 013 the slack figures are the flow's own, with global-route parasitics, because
 none of them finished detailed routing.
