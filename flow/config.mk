@@ -68,9 +68,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
-# The RAM pins are reached only by a via to M5, so global routing is kept off M2 to M4 along
-# their pin edges.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/ram_pin_access.tcl
 # Buffers added by repair at global route join the supply nets (signoff's grid check found 180
 # supply pins of such buffers on no net in run 012).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl

@@ -14,30 +14,38 @@ proc instances_of {master_name} {
     return $found
 }
 
-# The RAMs' M4 pins are reached only by a via to M5, because their obstruction covers the pins.
-# Runs 010 to 012 stopped with DRT-0255 on every RAM whose pins had an M5 track inside them, and
-# routed every RAM whose pins lay between two tracks. Each RAM is therefore moved by less than
-# half a track pitch so that its pins sit centred between two M5 tracks.
-proc track_shift {inst} {
-    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
-    lassign [$grid getGridPatternX 0] origin count pitch
-    set pin ""
+# RAM pins are accessed along M4 only when their centres lie on M4 tracks. Off the tracks, pin
+# access found no planar access to any RAM pin, and detailed routing could not place the vias
+# to M5 that it used instead at the pins' 48 nm pitch (runs 010 to 014). Each RAM is moved by
+# less than half a pitch: up or down to put its pins on M4 tracks, and sideways to centre them
+# between M5 tracks, as runs 013 and 014 were placed.
+proc pin_box {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-            set pin [$iterm getBBox]
-            break
+            return [$iterm getBBox]
         }
     }
-    if {$pin eq ""} {
-        utl::error FLW 914 "[$inst getName] has no signal pin."
-    }
-    set width [expr {[$pin xMax] - [$pin xMin]}]
-    set wanted [expr {$origin + ($pitch - $width) / 2}]
-    set shift [expr {($wanted - [$pin xMin]) % $pitch}]
+    utl::error FLW 914 "[$inst getName] has no signal pin."
+}
+
+proc track_offset {target pitch} {
+    set shift [expr {$target % $pitch}]
     if {$shift >= $pitch / 2} {
         set shift [expr {$shift - $pitch}]
     }
     return $shift
+}
+
+proc track_shift {inst} {
+    set tech [ord::get_db_tech]
+    set block [ord::get_db_block]
+    set pin [pin_box $inst]
+    lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] x_origin x_count x_pitch
+    lassign [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] y_origin y_count y_pitch
+    set width [expr {[$pin xMax] - [$pin xMin]}]
+    set dx [track_offset [expr {$x_origin + ($x_pitch - $width) / 2 - [$pin xMin]}] $x_pitch]
+    set dy [track_offset [expr {$y_origin - ([$pin yMin] + [$pin yMax]) / 2}] $y_pitch]
+    return [list $dx $dy]
 }
 
 # Place one macro and keep cells off its keep-out. The placement blockage is widest on the pin
@@ -49,7 +57,8 @@ proc place_ram {inst site halo} {
     lassign $halo pin_edge side_x side_y
     $inst setOrient $orientation
     $inst setLocation [to_dbu $x] [to_dbu $y]
-    $inst setLocation [expr {[to_dbu $x] + [track_shift $inst]}] [to_dbu $y]
+    lassign [track_shift $inst] dx dy
+    $inst setLocation [expr {[to_dbu $x] + $dx}] [expr {[to_dbu $y] + $dy}]
     $inst setPlacementStatus FIRM
 
     if {$orientation eq "MY"} {
