@@ -443,6 +443,12 @@ core area. The flow computes the size from the synthesized area.
 * East: differentiators and skew correction, then fusion and the output registers at the east edge.
   ``reg_file`` and ``reg_port`` sit at the north-east under their pins.
 
+Every RAM is moved from its site by less than half a track pitch, so that its pin centres lie on
+M4 tracks and its pins between two M5 tracks. The RAM pins are M4 stubs at a 48 nm pitch under the
+RAM's own obstruction, and only on the tracks can the router leave them along M4. Off the tracks it
+has to drop a via to M5 on every pin, and a column of such vias at that pitch breaks the via
+spacing rules (runs 013 and 014).
+
 Signals route on M1 to M7. A third of the M7 tracks are kept for the SoC's laser-trigger and
 timestamp buses by north-south routing blockages of at most 30 um each, none over the table column.
 The grid has M1 and M2 rails, M5 and M6 stripes, macro grids, M7 straps only between the bands, and

@@ -147,9 +147,19 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 013-pins-between-tracks.rst
+   * - 014
+     - 70cd78b
+     - detailed route, six iterations (stopped, 14,604 violations at RAM pins)
+     - +0.0002
+     - 0.0
+     - met (repair margin 10 ps)
+     - 0
+     - 14,604
+     - -
+     - 014-ram-pin-violations.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
 -60 ps, and its hold figure is the worst over SS and FF.
-For runs 010 to 013 the slack figures are the flow's own, with global-route parasitics, because
+For runs 010 to 014 the slack figures are the flow's own, with global-route parasitics, because
 none of them finished detailed routing.
