@@ -30,9 +30,11 @@ proc scheduled_offset {name} {
     return {}
 }
 
-# Core clock tree: every buffer output below the core_clk port, outside the clock gates.
-proc tree_taps {block root} {
+# Clock walk: the buffer outputs below a clock net, and the register clock pins that they reach.
+# The walk stops at clock gates.
+proc clock_walk {root} {
     set taps {}
+    set sinks {}
     set nets [list $root]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -42,18 +44,18 @@ proc tree_taps {block root} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
-                continue
+            if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+                set out [$inst findITerm Y]
+                if {[$out getNet] ne "NULL"} {
+                    lappend taps $out
+                    lappend nets [$out getNet]
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend sinks $inst
             }
-            set out [$inst findITerm Y]
-            if {[$out getNet] eq "NULL"} {
-                continue
-            }
-            lappend taps $out
-            lappend nets [$out getNet]
         }
     }
-    return $taps
+    return [list $taps $sinks]
 }
 
 proc pin_name {iterm} {
@@ -97,7 +99,7 @@ set reference [expr {$total / $count}]
 utl::info FLW 931 [format "Mean arrival of %d unscheduled core_clk flops: %.1f ps." $count $reference]
 
 set taps {}
-foreach tap [tree_taps $block $root] {
+foreach tap [lindex [clock_walk $root] 0] {
     lappend taps [list $tap [arrival [pin_name $tap]]]
 }
 utl::info FLW 932 "[llength $taps] taps in the core_clk tree."
@@ -256,34 +258,6 @@ foreach entry $hung {
 # arrivals on the group's offset: a buffer ahead of its clock pin or none, and its drive
 # strength. The LMS counters' gates left their registers up to 22.7 ps early in run 012,
 # against 20 ps allowed. The tree's taps lie a buffer stage apart in arrival, too coarse for that.
-proc gated_registers {gate} {
-    set registers {}
-    set nets [list [[$gate findITerm GCLK] getNet]]
-    if {[lindex $nets 0] eq "NULL"} {
-        return {}
-    }
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|CLKBUF)} $master]} {
-                set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} {
-                    lappend nets $out
-                }
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend registers $inst
-            }
-        }
-    }
-    return $registers
-}
-
 proc arrival_span {registers} {
     set values [lmap inst $registers {arrival [$inst getName]/CLK}]
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
@@ -294,7 +268,11 @@ foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         continue
     }
-    set registers [gated_registers $gate]
+    set clock_out [[$gate findITerm GCLK] getNet]
+    if {$clock_out eq "NULL"} {
+        continue
+    }
+    set registers [lindex [clock_walk $clock_out] 1]
     if {![llength $registers]} {
         continue
     }
