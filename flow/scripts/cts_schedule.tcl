@@ -108,7 +108,7 @@ utl::info FLW 932 "[llength $taps] taps in the core_clk tree."
 # The RAMs of a group share one spine: a root buffer at their centre, fed from a tap of the
 # register tree, drives one buffer by each RAM's clock pin. The tree then carries a single extra
 # load a group, and the group's arrival is set by the choice of tap and root size alone.
-set sizes {BUFx12f_ASAP7_75t_L 0.0 BUFx4f_ASAP7_75t_L 14.0 BUFx3_ASAP7_75t_L 32.0 BUFx2_ASAP7_75t_L 52.0}
+set sizes {BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set microns [$block getDbUnitsPerMicron]
 set reach [expr {60 * $microns}]
 set leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
@@ -168,9 +168,9 @@ proc connect_tap {buffer tap master} {
     }
 }
 
-# Returns the tap and root size whose estimated arrival lies closest to the target.
-proc best_choice {buffer target own_delay wire_rate taps reach sizes} {
-    set current [dict get $sizes [[$buffer getMaster] getName]]
+# Returns the tap and root size whose estimated arrival lies closest to the target. The delay
+# of each root size, from its input to the members, comes from the last measurement.
+proc best_choice {buffer target delays wire_rate taps reach} {
     set best ""
     set best_error 1e9
     foreach entry $taps {
@@ -179,8 +179,8 @@ proc best_choice {buffer target own_delay wire_rate taps reach sizes} {
         if {$span > $reach} {
             continue
         }
-        dict for {master extra} $sizes {
-            set estimate [expr {$tap_arrival + $wire_rate * $span + $own_delay + $extra - $current}]
+        dict for {master delay} $delays {
+            set estimate [expr {$tap_arrival + $wire_rate * $span + $delay}]
             set error [expr {abs($estimate - $target)}]
             if {$error < $best_error} {
                 set best [list $tap $master]
@@ -202,40 +202,72 @@ proc mean_arrival {members} {
     return [expr {$total / [llength $members]}]
 }
 
-set wire_rate [expr {0.3 / $microns}]
-foreach entry $spines {
-    lassign $entry group spine members target
-    connect_tap $spine {*}[best_choice $spine $target 110.0 $wire_rate $taps $reach $sizes]
+proc current_tap {spine} {
+    return [[[$spine findITerm A] getNet] getFirstOutput]
 }
 
-# Four passes. The choice that came closest is kept for each spine.
+# Keeps the measured choice that came closest to each group's target.
+proc keep_closest {group tap master miss} {
+    upvar kept kept
+    if {![dict exists $kept $group] || $miss < [lindex [dict get $kept $group] 2]} {
+        dict set kept $group [list $tap $master $miss]
+    }
+}
+
+# Start on the nearest tap with the strongest root. The wire delay is about 0.3 ps/um.
+set wire_rate [dict create]
+foreach entry $spines {
+    lassign $entry group spine members target
+    dict set wire_rate $group [expr {0.3 / $microns}]
+    set start [best_choice $spine $target [dict create [lindex $sizes 0] 110.0] [dict get $wire_rate $group] $taps $reach]
+    connect_tap $spine {*}$start
+}
+
+# Three passes. Each one times every root size on the current taps, then moves each spine to
+# the tap and size estimated closest, and times that choice.
 set kept [dict create]
-for {set pass 1} {$pass <= 4} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set delays [dict create]
+    foreach master $sizes {
+        foreach entry $spines {
+            [lindex $entry 1] swapMaster [$db findMaster $master]
+        }
+        estimate_parasitics -placement
+        foreach entry $spines {
+            lassign $entry group spine members target
+            set tap [current_tap $spine]
+            set measured [mean_arrival $members]
+            dict set delays $group $master [expr {$measured - [arrival [$spine getName]/A]}]
+            set span [distance $spine [$tap getInst]]
+            if {$span > 0} {
+                dict set wire_rate $group [expr {max(0.0, ([arrival [$spine getName]/A] - [arrival [pin_name $tap]]) / $span)}]
+            }
+            utl::info FLW 937 [format "Pass %d, %s: %s on %s, mean arrival %.1f ps, target %.1f ps." \
+                $pass $group $master [[$tap getInst] getName] $measured $target]
+            keep_closest $group $tap $master [expr {abs($measured - $target)}]
+        }
+    }
+
+    foreach entry $spines {
+        lassign $entry group spine members target
+        set choice [best_choice $spine $target [dict get $delays $group] [dict get $wire_rate $group] $taps $reach]
+        connect_tap $spine {*}$choice
+    }
     estimate_parasitics -placement
     foreach entry $spines {
         lassign $entry group spine members target
-        set tap [[[$spine findITerm A] getNet] getFirstOutput]
-        set tap_arrival [arrival [pin_name $tap]]
-        set span [distance $spine [$tap getInst]]
-        if {$span > 0} {
-            set wire_rate [expr {max(0.0, ([arrival [$spine getName]/A] - $tap_arrival) / $span)}]
-        }
+        set tap [current_tap $spine]
         set measured [mean_arrival $members]
-        set miss [expr {abs($measured - $target)}]
-        utl::info FLW 937 [format "Pass %d, %s: %s on %s, mean arrival %.1f ps, target %.1f ps." \
+        utl::info FLW 937 [format "Pass %d, %s: %s on %s, mean arrival %.1f ps, target %.1f ps (chosen)." \
             $pass $group [[$spine getMaster] getName] [[$tap getInst] getName] $measured $target]
-        if {![dict exists $kept $group] || $miss < [lindex [dict get $kept $group] 2]} {
-            dict set kept $group [list $tap [[$spine getMaster] getName] $miss]
-        }
-        if {$miss > 2.0} {
-            set own_delay [expr {$measured - [arrival [$spine getName]/A]}]
-            connect_tap $spine {*}[best_choice $spine $target $own_delay $wire_rate $taps $reach $sizes]
-        }
+        keep_closest $group $tap [[$spine getMaster] getName] [expr {abs($measured - $target)}]
     }
 }
 foreach entry $spines {
     lassign $entry group spine members target
-    connect_tap $spine {*}[lrange [dict get $kept $group] 0 1]
+    lassign [dict get $kept $group] tap master miss
+    connect_tap $spine $tap $master
+    utl::info FLW 940 [format "%s: %s on %s kept, %.1f ps from the target." $group $master [[$tap getInst] getName] $miss]
 }
 
 set hung {}
