@@ -28,6 +28,7 @@ $(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SKEW_SCHEDULE)
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
+$(RESULTS_DIR)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
 
 # CI
 # Through global placement: check_setup clean, every SDC object found, macros legal and every

@@ -71,3 +71,7 @@ export HOLD_SLACK_MARGIN = 10
 # Buffers added by repair at global route join the supply nets (signoff's grid check found 180
 # supply pins of such buffers on no net in run 012).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
+
+# ECO
+# Fixes found by sign-off on the routed database, ahead of the fillers (5_3_fillcell).
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
