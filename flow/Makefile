@@ -9,9 +9,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 include $(FLOW_HOME)/Makefile
 
-# Detailed routing runs alone and takes most of the flow's time, so it gets 12 threads. It peaks
-# near 25 GB at 8, and two routing jobs side by side do not fit in this machine's memory.
+# Detailed routing runs alone and takes most of the flow's time, so it gets 12 threads, and so
+# does the ECO ahead of the fillers, which routes again. Routing peaks near 25 GB, and two
+# routing jobs side by side do not fit in this machine's memory.
 do-5_2_route: export NUM_CORES = 12
+do-5_3_fillcell: export NUM_CORES = 12
 
 # FLOORPLAN INPUTS
 $(FLOORPLAN_DIR)/floorplan.tcl: $(RESULTS_DIR)/1_synth.odb $(FLOW_DIR)/floorplan.py

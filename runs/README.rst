@@ -157,9 +157,20 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 14,604
      - -
      - 014-ram-pin-violations.rst
+   * - 015
+     - d2d8f13
+     - GDS, full ``signoff`` run
+     - +0.0114
+     - 0.0
+     - +0.0038 func, -0.0385 shift (removal)
+     - 0
+     - 0
+     - 10,637
+     - 015-first-gds.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
 -60 ps, and its hold figure is the worst over SS and FF.
 For runs 010 to 014 the slack figures are the flow's own, with global-route parasitics, because
-none of them finished detailed routing.
+none of them finished detailed routing. From run 015 on they come from ``signoff`` with
+extracted parasitics.

@@ -8,75 +8,71 @@ A background sign-error LMS estimator keeps the 16 tables, 16 skew coefficients,
 B's offset up to date from live returns. The block is one flat level, `sogamoso_dfe`, in ASAP7 at
 1.125 GHz, with 16 table RAMs and two snapshot RAMs.
 
-![Globally routed block, run 014](runs/014-global-route.png)
+![Routed block, run 015](runs/015-final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off, no GDS.** The block is placed with stitched scan chains, has its clock
-tree with the skew schedule and is globally routed with setup and hold met at the flow's own
-estimate. Detailed routing now reaches every RAM pin (run 013), and in run 014 everything but the
-RAM pins routed clean, but 14,604 violations at the RAM pins were clearing too slowly to finish.
-The RAMs are now placed with their pins on the M4 tracks, which gives every pin planar access;
-that placement has not been routed yet. There is no GDS and no full `signoff` run on a layout, and
-RTL freeze is not declared.
+**Status: not signed off.** Run 015 took the block to GDS, and a full `signoff` run on its final
+database passed every check in both modes at SS, TT and FF but three: shift-mode hold and removal
+on the reset ports, the slew of the `scan_mode` net, and static IR drop (7.7% on VDD, 6.0% on VSS,
+against 3%). An ECO stage ahead of the fillers now addresses the first two; its run is recorded as run 016. The power grid
+and the LMS counters' clock arrivals (23.6 ps early, against 20 ps) are the open work.
+
+## RTL freeze
+
+The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. The run that reached GDS
+(run 015) has a die of 216.432 x 135.270 um (aspect 1.600) with the core at (3.456, 2.160) to
+(212.976, 133.110), 209.520 x 130.950 um. Later changes go in as ECOs.
 
 ## Targets
 
-Layout figures come from runs 013 and 014 (flow of commits 08c1c44 and 70cd78b on the RTL of
-a11abf6), read on run 013's clock-tree database (clock figures, placement parasitics at SS) and
-run 014's global-route database (cell figures). Bench, coverage and mutant figures come from
-`signoff` on the bench of 2074859.
+Layout figures come from run 015 (flow of commit d2d8f13 on the RTL of a11abf6): `signoff`
+on the final database (`-j 8 --record`), `make own-checks` on the same database. Bench, coverage
+and mutant figures come from the same `signoff` run.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | at least 4.5 GS/s | 4.5045 GS/s | bench `workload`, `signoff` bench check |
 | latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | bench `workload` |
-| setup at SS, func | met | +0.207 ps after repair at global route, flow's own estimate; not signed off | run 014 |
-| hold at SS and FF, both modes | met | met at both corners at global route with a 10 ps repair margin, functional SDC with `scan_en` free, flow's own estimate; not signed off | run 014 |
-| hold buffers | under 10% of standard-cell area | 1,381 buffers, 0.95% of 10,638 um2 (`scripts/check_cells.py`) | run 014, global route |
-| SLVT share | at most 25% of cells | 15.7% of 79,219 cells | run 014, global route |
-| `core_clk` insertion delay | at most 350 ps | 333.7 ps latest, 311.4 ps mean (`scripts/check_clock_tree.tcl`) | run 013, clock tree, placement parasitics |
-| skew outside the schedule | at most 80 ps | 43.4 ps | same |
-| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | tables -16.4 ps worst, snapshot +0.5, gain ratio +15.8, pending updates -13.4; LMS counters -20.0 ps worst (fails, just over) | same |
-| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 014 |
-| utilization at floorplan | 52% | 51.97% | run 014 |
-| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | run 014 placement (`scripts/check_floorplan.py`) |
-| scan chains | 16 chains, one domain each | 16 chains of 90 to 581 flops, all 8,360 scan flops | run 014 placement (`check_floorplan.py`); shift simulated on run 012 (`tests/scan_shift`) |
-| cells | about 50,000 planned | 81,546 synthesized (`DIFF_TAPS` = 5) | run 001, run 008 |
-| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff` mutants |
-| bench coverage | 90% of lines and branches | 98.3% of lines, 93.9% of branches | `signoff` coverage |
-| IR drop | 3% per rail | not measured: needs the routed block | |
-| DRC, LVS, routed timing | clean, met | not run: no routed block; run 014 stopped with 14,604 routing violations, all but 7 within 1.5 um of a RAM pin edge | run 014 |
+| setup, func | met at SS and FF | +11.4 ps at SS, +258 ps at FF | `signoff` slack, run 015 |
+| hold, func | met at SS and FF | +6.4 ps at SS, +3.8 ps at FF | same |
+| setup, shift | met at SS and FF | +376 ps at SS | same |
+| hold and removal, shift | met at SS and FF | removal -56.6 ps at SS, -38.5 ps at FF, hold -31.9 ps at SS, all on reset ports (fails; ECO in run 016) | same |
+| slew, capacitance | Liberty and SDC limits | 9 pins of the `scan_mode` net at 0.445 ns against 0.32 ns at SS (fails; ECO in run 016) | `signoff` electrical, run 015 |
+| hold buffers | under 10% of standard-cell area | 1,343 buffers, 0.92% of 10,637 um2 (`scripts/check_cells.py`) | run 015, final |
+| SLVT share | at most 25% of cells | 15.6% of 79,197 cells | run 015, final |
+| `core_clk` insertion delay | at most 350 ps | 308.3 ps latest, 290.1 ps mean (`scripts/check_clock_tree.tcl`, routed SPEF at SS) | run 015, final |
+| skew outside the schedule | at most 80 ps | 38.9 ps | same |
+| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | tables +18.4 ps worst, snapshot +4.0, gain ratio +7.8, pending updates -13.4; LMS counters -23.6 ps worst (fails) | same |
+| static IR drop | 3% per rail | 7.73% VDD, 6.04% VSS (fails), worst at the top table RAMs; estimate, RAM power from Liberty and the specification's figures | `signoff` ir, run 015 |
+| DRC, LVS, antennas | clean | clean (DRC on 62 of 308 windows as `signoff` samples them; LVS traces metal to cell pins, the kit has no LVS deck) | `signoff` drc, lvs, run 015 |
+| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 015 |
+| utilization at floorplan | 52% | 51.97% | run 015 |
+| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | run 015 final (`scripts/check_floorplan.py`) |
+| scan chains | 16 chains, one domain each | 16 chains of 90 to 581 flops, all 8,360 scan flops; every chain shifts on the final netlist (`tests/scan_shift`) | run 015 |
+| cells | about 50,000 planned | 81,528 synthesized (`DIFF_TAPS` = 5) | run 001, `signoff` size |
+| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff` mutants, run 015 |
+| bench coverage | 90% of lines and branches | 98.3% of lines, 93.9% of branches | `signoff` coverage, run 015 |
 
 ## Open
 
-- No run has finished detailed routing. Runs 010 to 012 stopped with `DRT-0255` at RAM pins,
-  because the pins were reached only by vias to M5 and an M5 track lay inside them. With the pins
-  between M5 tracks the router reached them (run 013, first iteration clean of `DRT-0255`), but a
-  column of vias at the pins' 48 nm pitch left 14,604 violations after six iterations (run 014).
-  The RAMs are now placed with their pin centres on M4 tracks, which pin access shows gives every
-  RAM pin planar access. A route of that placement is the next run. Without a routed block there
-  is no GDS, no hand-off views and no full `signoff` run on a layout, and RTL freeze is not
-  declared.
-- `signoff` was run once on run 012's global-route database so that every check ran. Lock,
-  placement, design, size, macros, crossings, bench, coverage, equiv, rtl, mutants and goals
-  passed. Routing, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, corners,
-  drc, lvs, power and ir failed for want of a routed block, and record for want of a recorded
-  run. Grid (supply pins of buffers added at global route), structure (four unread `cfg_wdata`
-  bits) and gatesim (a bench check made before reset could act) failed too. Each of these three
-  is fixed, and gatesim passed 22 of 22 afterwards, but grid and structure have not run again on
-  a new database. `signoff/pending` lists every miss.
-- The LMS group of the skew schedule (the 1,280 counters behind the estimator's counter gates)
-  is centred by the tree step, but its earliest member arrives 20.0 ps before the reference on
-  run 013's tree, just over the 20 ps allowed. One gate's registers spread over 29.6 ps.
+- Static IR drop is 7.7% on VDD and 6.0% on VSS against 3%. The average drop is 17.8 mV on VDD,
+  so the grid misses across the block, and the table column is about twice as bad. The grid
+  needs rework (strap area on M8 and M9, M5 and M6 density, and the table RAMs' supply pins).
+- The LMS counters arrive up to 23.6 ps early on the routed tree, against 20 ps. The tree step
+  centres each counter gate with placement parasitics, and routing moves them about 9.5 ps early.
+- The ECO stage for the shift-mode reset paths and the `scan_mode` net is committed, but its
+  outcome is in run 016 only as far as that record says.
+- `signoff` has not given SIGNOFF PASS, so the block is not signed off. `signoff/pending`
+  lists every miss with its figure.
 - The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
   padded or cut; run 001 has the counts.
-- Figures that rest on the RAMs' typical-only Liberty views are estimates.
-- CI takes about 30 to 37 minutes from a clean clone, most of it synthesis and placement, against
-  the 20 aimed at.
+- Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
+  IR drop, which take the RAMs' power from Liberty and the specification's figures.
+- CI takes about 30 minutes from a clean clone, against the 20 aimed at.
 
 ## Known weaknesses
 
