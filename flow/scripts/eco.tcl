@@ -15,6 +15,7 @@ global_route -start_incremental
 # stages add about 65 ps.
 set delay_master [$db findMaster BUFx2_ASAP7_75t_R]
 set stages 6
+set changed {}
 foreach port {core_rst_n adc_a_rst_n adc_b_rst_n cfg_rst_n} {
     set port_net [[$block findBTerm $port] getNet]
     set input_buffer ""
@@ -38,6 +39,7 @@ foreach port {core_rst_n adc_a_rst_n adc_b_rst_n cfg_rst_n} {
         [$buffer findITerm Y] connect $net
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        lappend changed [$buffer getName]
     }
     foreach iterm $loads {
         $iterm disconnect
@@ -64,12 +66,25 @@ foreach port {scan_mode scan_en} {
         }
         set stronger [expr {$function eq "BUF" ? "BUFx4f" : "INVx4"}]
         $inst swapMaster [$db findMaster ${stronger}_ASAP7_75t_R]
+        lappend changed [$inst getName]
         utl::info FLW 952 "[$inst getName] on $port: $master to ${stronger}_ASAP7_75t_R."
     }
 }
 
 # PLACE AND ROUTE THE CHANGES
+# Only the new and resized cells are legalized. A routed cell that moves can land where a pin
+# has no access point, as u_deriv_a.acc_sum[1][63] did (DRT-1231), so the rest stay fixed.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed [$inst getName]] < 0} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 global_connect
 global_route -end_incremental
