@@ -393,6 +393,10 @@ enable includes its domain's reset (DR-6).
 
 In mode ``shift`` all four clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, the reset
 synchronizers are bypassed (the reset port drives the two plain flops) and clock gates are open.
+The synchronizers' flops sit late on their trees, while a reset port's input delay counts from the
+clock's mean arrival, so in shift mode each reset port drives its loads through six BUFx2 stages
+behind its input buffer. The ECO step at the start of detailed routing adds them (run 015 missed
+removal by up to 56.6 ps at SS without them). In functional mode they only delay reset assertion.
 Corners are SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), with 5% OCV on cells and nets and 10% on
 the RAMs, whose views are typical only. Setup uncertainty is 27 ps and hold uncertainty 8 ps.
 

@@ -9,11 +9,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 include $(FLOW_HOME)/Makefile
 
-# Detailed routing runs alone and takes most of the flow's time, so it gets 12 threads, and so
-# does the ECO ahead of the fillers, which routes again. Routing peaks near 25 GB, and two
-# routing jobs side by side do not fit in this machine's memory.
+# Detailed routing runs alone and takes most of the flow's time, so it gets 12 threads. It peaks
+# near 25 GB, and two routing jobs side by side do not fit in this machine's memory.
 do-5_2_route: export NUM_CORES = 12
-do-5_3_fillcell: export NUM_CORES = 12
 
 # FLOORPLAN INPUTS
 $(FLOORPLAN_DIR)/floorplan.tcl: $(RESULTS_DIR)/1_synth.odb $(FLOW_DIR)/floorplan.py
@@ -30,7 +28,7 @@ $(RESULTS_DIR)/3_4_place_resized.odb: $(POST_RESIZE_TCL)
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SKEW_SCHEDULE)
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
-$(RESULTS_DIR)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
+$(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
 
 # CI
 # Through global placement: check_setup clean, every SDC object found, macros legal and every

@@ -73,5 +73,5 @@ export HOLD_SLACK_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/connect_supplies.tcl
 
 # ECO
-# Fixes found by sign-off on the routed database, ahead of the fillers (5_3_fillcell).
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
+# Fixes found by sign-off, applied ahead of detailed routing.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/scripts/eco.tcl

@@ -167,6 +167,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,637
      - 015-first-gds.rst
+   * - 016
+     - 912f8e0
+     - ECO on the routed database (stopped, ``DRT-1231``)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 016-eco-pin-access.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -1,6 +1,8 @@
-# ECO ON THE ROUTED DATABASE
-# Runs ahead of the fillers, so that new and resized cells still find free sites. Every change
-# is placed, then routed by an incremental global route and a detailed route of the new nets.
+# ECO AHEAD OF DETAILED ROUTING
+# Runs on the globally routed database as the detailed-route stage's first step. Every change is
+# placed and globally routed here, and detailed routing then routes the block with it. Run 016
+# ran this on the routed database ahead of the fillers, and there the router's pin access found no
+# access point for a scan-enable pin far from every change (DRT-1231).
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -72,8 +74,7 @@ foreach port {scan_mode scan_en} {
 }
 
 # PLACE AND ROUTE THE CHANGES
-# Only the new and resized cells are legalized. A routed cell that moves can land where a pin
-# has no access point, as u_deriv_a.acc_sum[1][63] did (DRT-1231), so the rest stay fixed.
+# Only the new and resized cells are legalized, so that every other cell keeps its global route.
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed [$inst getName]] < 0} {
@@ -88,5 +89,3 @@ foreach inst $held {
 check_placement
 global_connect
 global_route -end_incremental
-
-detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt -verbose 1

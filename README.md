@@ -16,16 +16,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/integration.rst](doc/integration.rst).
 
 **Status: not signed off.** Run 015 took the block to GDS, and a full `signoff` run on its final
-database passed every check in both modes at SS, TT and FF but three: shift-mode hold and removal
-on the reset ports, the slew of the `scan_mode` net, and static IR drop (7.7% on VDD, 6.0% on VSS,
-against 3%). An ECO stage ahead of the fillers now addresses the first two; its run is recorded as run 016. The power grid
-and the LMS counters' clock arrivals (23.6 ps early, against 20 ps) are the open work.
+database passed every check in both modes at SS, TT and FF but three: shift-mode hold and removal on
+the reset ports, the slew of the `scan_mode` net, and static IR drop (7.7% on VDD, 6.0% on VSS,
+against 3%). An ECO for the first two failed on the routed database (run 016) and now runs ahead of
+detailed routing, where it has not yet reached GDS. The power grid and the LMS counters' clock
+arrivals (23.6 ps early, against 20 ps) are the open work.
 
 ## RTL freeze
 
 The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. The run that reached GDS
 (run 015) has a die of 216.432 x 135.270 um (aspect 1.600) with the core at (3.456, 2.160) to
-(212.976, 133.110), 209.520 x 130.950 um. Later changes go in as ECOs.
+(212.976, 133.110), 209.520 x 130.950 um. Later RTL changes go in as ECOs.
 
 ## Targets
 
@@ -40,8 +41,8 @@ and mutant figures come from the same `signoff` run.
 | setup, func | met at SS and FF | +11.4 ps at SS, +258 ps at FF | `signoff` slack, run 015 |
 | hold, func | met at SS and FF | +6.4 ps at SS, +3.8 ps at FF | same |
 | setup, shift | met at SS and FF | +376 ps at SS | same |
-| hold and removal, shift | met at SS and FF | removal -56.6 ps at SS, -38.5 ps at FF, hold -31.9 ps at SS, all on reset ports (fails; ECO in run 016) | same |
-| slew, capacitance | Liberty and SDC limits | 9 pins of the `scan_mode` net at 0.445 ns against 0.32 ns at SS (fails; ECO in run 016) | `signoff` electrical, run 015 |
+| hold and removal, shift | met at SS and FF | removal -56.6 ps at SS, -38.5 ps at FF, hold -31.9 ps at SS, all on reset ports (fails) | same |
+| slew, capacitance | Liberty and SDC limits | 9 pins of the `scan_mode` net at 0.445 ns against 0.32 ns at SS (fails) | `signoff` electrical, run 015 |
 | hold buffers | under 10% of standard-cell area | 1,343 buffers, 0.92% of 10,637 um2 (`scripts/check_cells.py`) | run 015, final |
 | SLVT share | at most 25% of cells | 15.6% of 79,197 cells | run 015, final |
 | `core_clk` insertion delay | at most 350 ps | 308.3 ps latest, 290.1 ps mean (`scripts/check_clock_tree.tcl`, routed SPEF at SS) | run 015, final |
@@ -64,8 +65,9 @@ and mutant figures come from the same `signoff` run.
   needs rework (strap area on M8 and M9, M5 and M6 density, and the table RAMs' supply pins).
 - The LMS counters arrive up to 23.6 ps early on the routed tree, against 20 ps. The tree step
   centres each counter gate with placement parasitics, and routing moves them about 9.5 ps early.
-- The ECO stage for the shift-mode reset paths and the `scan_mode` net is committed, but its
-  outcome is in run 016 only as far as that record says.
+- The ECO for the shift-mode reset paths and the `scan_mode` net stopped with `DRT-1231` when it
+  was routed on the routed database (run 016). It now runs at the start of detailed routing and
+  has not yet been routed to GDS there, so the hold, removal and slew misses of run 015 stand.
 - `signoff` has not given SIGNOFF PASS, so the block is not signed off. `signoff/pending`
   lists every miss with its figure.
 - The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
@@ -110,7 +112,7 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 | `make model-test` | reference model studies |
 | `make reset-x` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make route`, `make finish` | the flow through detailed routing, and to GDS |
+| `make route`, `make finish` | the flow through detailed routing, with the ECO step (`flow/scripts/eco.tcl`) at its start, and to GDS |
 | `make scan-shift` | shift through every chain of the final netlist, with a cut link and a bad chain list that must fail |
 | `make own-checks` | floorplan, scan, cell-mix and clock-tree checks on the final database with their bad cases, the reset simulation and the scan shift |
 | `make handoff` | GDS, abstract LEF, a Liberty view for each corner (one session each, from the SDC without its input driving cell), netlist, SPEF, both SDCs and the skew schedule with its measured arrivals, in `build/handoff` |
