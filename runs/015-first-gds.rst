@@ -192,6 +192,16 @@ Own checks
 - ``scan-shift``: all 16 chains shift on the final netlist; a cut link and a bad chain list
   fail, as they must.
 
+Hand-off
+--------
+
+``make handoff`` on the same database wrote the GDS (the merge step wrote it again from the same
+database, at the same size), the abstract LEF, the netlist, the SPEF, both SDCs, the scan chain
+list, the skew schedule with the clock-tree check's report, and a Liberty view for each corner,
+each in a session of its own. The views time ``hist_data[0]`` at 381 ps from ``core_clk`` in the
+slow view and 224 ps in the fast one (first table entry). Their timing rests on the RAMs'
+typical-only views, so it is an estimate.
+
 Next
 ----
 
