@@ -118,6 +118,9 @@ Every check passed on the layout except these three:
 - ir: 7.73% (54.1 mV) on VDD and 6.04% (42.3 mV) on VSS, against 3%. The worst points are the
   top table RAMs of the centre column. The average drop alone is 17.8 mV on VDD, so the grid is
   short of the limit across the whole block, and by about twice as much over the table column.
+  The grid has M5 stripes of 0.12 um and M6 stripes of 0.288 um at a 5.4 um pitch, M7 straps of
+  0.544 um at 10.8 um only between the reserved bands, and M8 and M9 straps of 1.6 um at 21.6 um.
+  The VDD feed points lie at y = 9.4, 52.6 and 95.8 um, and the worst point is at y = 124.9 um.
 
 The other failures (grid, routing, parasitics, corners, drc, lvs, power, clocks, sdc, constrained,
 exceptions and record) were pending rows written before the block was routed. These checks now
@@ -207,7 +210,8 @@ Next
 
 - An ECO stage ahead of the fillers for the shift-mode reset paths and the ``scan_mode`` net
   (run 016).
-- The power grid: the drop needs more M8 and M9 strap area or a denser M5 and M6 grid, and a
-  look at how the table RAMs' supply pins reach the grid.
+- The power grid: wider or denser M8 and M9 straps and a denser M5 and M6 grid, judged by
+  ``signoff --only ir`` on a routed database, and a look at how the table RAMs' supply pins
+  (reached only from M5) take their 1.5 mW each.
 - The LMS counter gates: choose each gate's delay with routed-like parasitics, or correct the
   choice on the routed database.
