@@ -190,7 +190,10 @@ Own checks
   ratio +7.8, pending updates -13.4. The LMS counters fail at -23.6 ps
   (``u_lms.g_conv[1].skw_hits[7][10]``). The tree step centred each counter gate within 1 ps
   with placement parasitics, and the routed tree moved the counters 9.5 ps early on the mean
-  against the reference. The shifted schedule fails the table RAMs, as it must.
+  against the reference. The same check with the group split by gate (a schedule file kept
+  outside the project) gives converter A's 640 counters -5.1 ps on the mean and -20.4 ps worst,
+  and converter B's -13.9 ps and -23.6 ps, so B's gate is off centre and A's subtree alone spreads
+  over about 30 ps. The shifted schedule fails the table RAMs, as it must.
 - ``reset-x``: no control output unknown after reset; fails with no reset, as it must.
 - ``scan-shift``: all 16 chains shift on the final netlist; a cut link and a bad chain list
   fail, as they must.
@@ -213,5 +216,5 @@ Next
 - The power grid: wider or denser M8 and M9 straps and a denser M5 and M6 grid, judged by
   ``signoff --only ir`` on a routed database, and a look at how the table RAMs' supply pins
   (reached only from M5) take their 1.5 mW each.
-- The LMS counter gates: choose each gate's delay with routed-like parasitics, or correct the
-  choice on the routed database.
+- The LMS counter gates: a tighter subtree below each gate (A's spreads over about 30 ps), and
+  each gate's delay chosen with parasitics closer to the routed ones.
