@@ -43,8 +43,9 @@ access point for it, and the cause inside the router was not found.
 The ECO now runs at the start of the detailed-route stage instead, on the globally routed
 database, so that the router's pin access sees no routed wires. On run 015's global-route
 database the ECO step itself ran clean (the same six chains and the same inverter, 16.4 um moved,
-incremental global route without error). Detailed routing of that database was still running
-when this record was written, so no GDS or sign-off run comes from it yet, and run 015's
-database, built without the ECO, stays the block's best.
+incremental global route without error). Detailed routing of that database on 12 threads gave
+23,634 violations after iteration 0 and 2,477 after iteration 1, against 23,596 and 2,511 in run
+015, and was then stopped so that the session could land. No GDS or sign-off run comes from it,
+and run 015's database, built without the ECO, stays the block's best.
 
 Not run: fill, GDS and ``signoff`` on an ECO database.
