@@ -51,18 +51,18 @@ Supply feed
 -----------
 
 The M9 supply straps run north-south and the M8 straps east-west. Both are 1.6 um wide, with one
-``VDD`` and one ``VSS`` strap in every 21.6 um. We ask the SoC to feed both rails from above, with
-bumps that land on the block's M9 straps at the points below. Coordinates are from the lower-left
-corner of the die, with the block in R0.
+``VDD`` and one ``VSS`` strap in every 5.4 um. We ask the SoC to feed both rails from above, with
+one bump of each rail in every 43.2 by 43.2 um. The bump centres below are crossings of the rail's
+M9 and M8 straps. Coordinates are from the lower-left corner of the die, with the block in R0.
 
-.. list-table:: Feed points on M9
+.. list-table:: Bump centres
    :header-rows: 1
 
    * - rail
      - pitch (um)
      - x (um)
      - y (um)
-     - points
+     - bumps
    * - ``VDD``
      - 43.2 x 43.2
      - 10.656, 53.856, 97.056, 140.256, 183.456
@@ -70,14 +70,14 @@ corner of the die, with the block in R0.
      - 15
    * - ``VSS``
      - 43.2 x 43.2
-     - 29.056, 72.256, 115.456, 158.656, 201.856
-     - 27.760, 70.960, 114.160
+     - 29.556, 72.756, 115.956, 159.156, 202.356
+     - 28.260, 71.460, 114.660
      - 15
 
-Each point is the centre of a crossing of the rail's M9 strap with its M8 strap, where the via
-array between the two layers spreads the current into both. The pitch is twice the strap pitch, so
-every second strap of a rail is fed and each point serves about 43 by 43 um of core. The ``VSS``
-array is offset by 18.4 um in x and y, so the two rails alternate across the bump field.
-
-These points are also the sources of the sign-off drop analysis, whose limit is 3% of the supply on
-each rail. That analysis has not run yet, because it needs the routed block.
+Each bump pad is taken as 16 um square. It lands on the three M9 straps of its rail under it, and
+so covers nine crossings of the rail's M9 and M8 straps, at the centre and 5.4 um away in x and y.
+The bumps of the west column and the south row of ``VDD`` overhang the grid and cover four or six
+crossings. These crossings are the sources of the sign-off drop analysis, whose limit is 3% of the
+supply on each rail. A pad that lands on fewer straps raises the drop: with one source at each bump
+centre, the grid trial of run 017 read 2.84% on ``VDD`` and 2.39% on ``VSS``, against 1.73% and
+1.54% with the pads.

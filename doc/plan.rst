@@ -458,6 +458,95 @@ timestamp buses by north-south routing blockages of at most 30 um each, none ove
 The grid has M1 and M2 rails, M5 and M6 stripes, macro grids, M7 straps only between the bands, and
 M8 and M9 straps that carry the supply pins (DR-11).
 
+Power grid
+----------
+
+The block draws about 126 mW at the sign-off workload, and 91 mW of it is in the 18 RAMs, because
+the drop analysis adds 1.5 mW to each table and 5 mW to each snapshot RAM on top of their Liberty
+power. The tables alone draw about 110 mA on ``VDD`` in a column 42 um wide in the middle of the
+die, so the grid is sized for that column. Global routing uses under 7% of M5 to M7, and M8 and M9
+carry no signals, which leaves room for wide straps.
+
+.. list-table:: Supply straps, each rail
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - where
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - 0.312
+     - 5.4
+     - core
+   * - M6
+     - 0.544
+     - 5.4
+     - core
+   * - M7
+     - 0.544
+     - 5.4
+     - core, outside the M7 bands
+   * - M8, M9
+     - 1.6
+     - 5.4
+     - core, supply pins
+   * - M5
+     - 0.504
+     - 5.4
+     - over each table, one pair on the macro's centre line
+   * - M6
+     - 0.288
+     - 1.35
+     - over each table
+   * - M7
+     - 0.544
+     - one pair
+     - over each table, on its centre line
+
+The M8 and M9 pitch is the smallest that the wide-metal spacing of 1 um allows at 1.6 um, and it
+divides the SoC's bump pitch of 43.2 um, so every bump lands on crossings of its rail. The drop
+analysis feeds a RAM's current into its M4 supply pins at the macro's centre line, so each table
+has a stack of straps there. With the core grid alone, the tables dropped about 10 mV more than the
+logic beside them. The snapshot RAMs are fed by the core's M5 straps, because their pins run
+east-west under them.
+
+We judge grid changes with a grid trial (``make -f flow/Makefile pdn-trial``), which rebuilds the
+grid on the final database and solves one rail with the last sign-off run's instance power.
+
+.. list-table:: Worst static drop on ``VDD`` (grid trials on run 015's database)
+   :header-rows: 1
+
+   * - grid
+     - sources
+     - worst
+     - average
+   * - run 015 (M8 and M9 at 21.6 um, M5 0.12 um, M6 0.288 um, M7 at 10.8 um)
+     - one a bump
+     - 54.1 mV (7.73%)
+     - 17.8 mV
+   * - M8 and M9 at 5.4 um
+     - one a bump
+     - 31.5 mV
+     - 9.9 mV
+   * - as above, with the table grid and wider M6
+     - one a bump
+     - 22.1 mV
+     - 8.7 mV
+   * - as above, with M5 0.312 um and M7 at 5.4 um (this grid)
+     - one a bump
+     - 19.9 mV (2.84%)
+     - 7.0 mV
+   * - this grid
+     - nine under each pad
+     - 12.1 mV (1.73%)
+     - 1.9 mV
+
+The first row equals the sign-off figure of run 015, which the trial reproduces.
+
 Clock tree and skew schedule
 ----------------------------
 

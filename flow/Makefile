@@ -169,3 +169,23 @@ clock-tree-bad: $(RESULTS_DIR)/6_final.odb
 	fi
 	grep -E "^table_rams +-100 .* FAIL " $(REPORTS_DIR)/clock_tree_shifted.rpt
 	echo "check_clock_tree.tcl failed the table RAMs on the shifted schedule, as it must"
+
+# GRID TRIAL
+# The grid of PDN_TCL rebuilt on the final database and its drop solved for one rail, with the
+# instance power of the last full sign-off run and the sources of the sign-off configuration.
+# It compares grid designs between flow runs; only sign-off's drop analysis counts.
+TRIAL_NET ?= VDD
+TRIAL_POWER ?= $(PROJECT_DIR)/build/signoff/full/power/instances.tsv
+TRIAL_TOML = python3 -c 'import sys, tomllib; print(eval(sys.argv[2], {"t": tomllib.load(open(sys.argv[1], "rb"))}))'
+
+.PHONY: pdn-trial
+pdn-trial:
+	TRIAL_ODB=$(RESULTS_DIR)/6_final.odb TRIAL_PDN=$(PDN_TCL) TRIAL_NET=$(TRIAL_NET) TRIAL_POWER=$(TRIAL_POWER) \
+	TRIAL_MACRO_MW="$$($(TRIAL_TOML) $(PROJECT_DIR)/signoff/$(DESIGN_NAME).limits.toml \
+	    '" ".join(f"{k} {v}" for k, v in t["power"]["macro_mw"].items())')" \
+	TRIAL_SOURCES="$$($(TRIAL_TOML) $(PROJECT_DIR)/signoff/$(DESIGN_NAME).toml \
+	    '" ".join(" ".join(map(str, p)) for p in t["power"]["sources"]["$(TRIAL_NET)"])')" \
+	TRIAL_OUT=$(REPORTS_DIR)/pdn_trial_$(TRIAL_NET).csv \
+	    $(OPENROAD_EXE) -no_init -exit -threads 2 -log $(LOG_DIR)/pdn_trial_$(TRIAL_NET).log \
+	    $(FLOW_DIR)/scripts/pdn_trial.tcl > /dev/null
+	grep -A8 "IR report" $(LOG_DIR)/pdn_trial_$(TRIAL_NET).log

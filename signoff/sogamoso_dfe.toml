@@ -191,15 +191,40 @@ modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in shift each reset port drives the two retiming flops of its domain directly and is timed as an input of that domain"
 
 # POWER
-# SoC bumps on a 43.2 um square per rail, one source at each bump's landing on an M9 strap
+# SoC bumps on a 43.2 um square per rail. Each bump's 16 um pad lands on the crossings of its
+# rail's M8 and M9 straps under it, one line of sources a bump.
 [power]
 sources.VDD = [
-    ["M9", 10.656, 9.360], ["M9", 53.856, 9.360], ["M9", 97.056, 9.360], ["M9", 140.256, 9.360], ["M9", 183.456, 9.360],
-    ["M9", 10.656, 52.560], ["M9", 53.856, 52.560], ["M9", 97.056, 52.560], ["M9", 140.256, 52.560], ["M9", 183.456, 52.560],
-    ["M9", 10.656, 95.760], ["M9", 53.856, 95.760], ["M9", 97.056, 95.760], ["M9", 140.256, 95.760], ["M9", 183.456, 95.760],
+    ["M9", 10.656, 9.360], ["M9", 16.056, 9.360], ["M9", 10.656, 14.760], ["M9", 16.056, 14.760],
+    ["M9", 48.456, 9.360], ["M9", 53.856, 9.360], ["M9", 59.256, 9.360], ["M9", 48.456, 14.760], ["M9", 53.856, 14.760], ["M9", 59.256, 14.760],
+    ["M9", 91.656, 9.360], ["M9", 97.056, 9.360], ["M9", 102.456, 9.360], ["M9", 91.656, 14.760], ["M9", 97.056, 14.760], ["M9", 102.456, 14.760],
+    ["M9", 134.856, 9.360], ["M9", 140.256, 9.360], ["M9", 145.656, 9.360], ["M9", 134.856, 14.760], ["M9", 140.256, 14.760], ["M9", 145.656, 14.760],
+    ["M9", 178.056, 9.360], ["M9", 183.456, 9.360], ["M9", 188.856, 9.360], ["M9", 178.056, 14.760], ["M9", 183.456, 14.760], ["M9", 188.856, 14.760],
+    ["M9", 10.656, 47.160], ["M9", 16.056, 47.160], ["M9", 10.656, 52.560], ["M9", 16.056, 52.560], ["M9", 10.656, 57.960], ["M9", 16.056, 57.960],
+    ["M9", 48.456, 47.160], ["M9", 53.856, 47.160], ["M9", 59.256, 47.160], ["M9", 48.456, 52.560], ["M9", 53.856, 52.560], ["M9", 59.256, 52.560], ["M9", 48.456, 57.960], ["M9", 53.856, 57.960], ["M9", 59.256, 57.960],
+    ["M9", 91.656, 47.160], ["M9", 97.056, 47.160], ["M9", 102.456, 47.160], ["M9", 91.656, 52.560], ["M9", 97.056, 52.560], ["M9", 102.456, 52.560], ["M9", 91.656, 57.960], ["M9", 97.056, 57.960], ["M9", 102.456, 57.960],
+    ["M9", 134.856, 47.160], ["M9", 140.256, 47.160], ["M9", 145.656, 47.160], ["M9", 134.856, 52.560], ["M9", 140.256, 52.560], ["M9", 145.656, 52.560], ["M9", 134.856, 57.960], ["M9", 140.256, 57.960], ["M9", 145.656, 57.960],
+    ["M9", 178.056, 47.160], ["M9", 183.456, 47.160], ["M9", 188.856, 47.160], ["M9", 178.056, 52.560], ["M9", 183.456, 52.560], ["M9", 188.856, 52.560], ["M9", 178.056, 57.960], ["M9", 183.456, 57.960], ["M9", 188.856, 57.960],
+    ["M9", 10.656, 90.360], ["M9", 16.056, 90.360], ["M9", 10.656, 95.760], ["M9", 16.056, 95.760], ["M9", 10.656, 101.160], ["M9", 16.056, 101.160],
+    ["M9", 48.456, 90.360], ["M9", 53.856, 90.360], ["M9", 59.256, 90.360], ["M9", 48.456, 95.760], ["M9", 53.856, 95.760], ["M9", 59.256, 95.760], ["M9", 48.456, 101.160], ["M9", 53.856, 101.160], ["M9", 59.256, 101.160],
+    ["M9", 91.656, 90.360], ["M9", 97.056, 90.360], ["M9", 102.456, 90.360], ["M9", 91.656, 95.760], ["M9", 97.056, 95.760], ["M9", 102.456, 95.760], ["M9", 91.656, 101.160], ["M9", 97.056, 101.160], ["M9", 102.456, 101.160],
+    ["M9", 134.856, 90.360], ["M9", 140.256, 90.360], ["M9", 145.656, 90.360], ["M9", 134.856, 95.760], ["M9", 140.256, 95.760], ["M9", 145.656, 95.760], ["M9", 134.856, 101.160], ["M9", 140.256, 101.160], ["M9", 145.656, 101.160],
+    ["M9", 178.056, 90.360], ["M9", 183.456, 90.360], ["M9", 188.856, 90.360], ["M9", 178.056, 95.760], ["M9", 183.456, 95.760], ["M9", 188.856, 95.760], ["M9", 178.056, 101.160], ["M9", 183.456, 101.160], ["M9", 188.856, 101.160],
 ]
 sources.VSS = [
-    ["M9", 29.056, 27.760], ["M9", 72.256, 27.760], ["M9", 115.456, 27.760], ["M9", 158.656, 27.760], ["M9", 201.856, 27.760],
-    ["M9", 29.056, 70.960], ["M9", 72.256, 70.960], ["M9", 115.456, 70.960], ["M9", 158.656, 70.960], ["M9", 201.856, 70.960],
-    ["M9", 29.056, 114.160], ["M9", 72.256, 114.160], ["M9", 115.456, 114.160], ["M9", 158.656, 114.160], ["M9", 201.856, 114.160],
+    ["M9", 24.156, 22.860], ["M9", 29.556, 22.860], ["M9", 34.956, 22.860], ["M9", 24.156, 28.260], ["M9", 29.556, 28.260], ["M9", 34.956, 28.260], ["M9", 24.156, 33.660], ["M9", 29.556, 33.660], ["M9", 34.956, 33.660],
+    ["M9", 67.356, 22.860], ["M9", 72.756, 22.860], ["M9", 78.156, 22.860], ["M9", 67.356, 28.260], ["M9", 72.756, 28.260], ["M9", 78.156, 28.260], ["M9", 67.356, 33.660], ["M9", 72.756, 33.660], ["M9", 78.156, 33.660],
+    ["M9", 110.556, 22.860], ["M9", 115.956, 22.860], ["M9", 121.356, 22.860], ["M9", 110.556, 28.260], ["M9", 115.956, 28.260], ["M9", 121.356, 28.260], ["M9", 110.556, 33.660], ["M9", 115.956, 33.660], ["M9", 121.356, 33.660],
+    ["M9", 153.756, 22.860], ["M9", 159.156, 22.860], ["M9", 164.556, 22.860], ["M9", 153.756, 28.260], ["M9", 159.156, 28.260], ["M9", 164.556, 28.260], ["M9", 153.756, 33.660], ["M9", 159.156, 33.660], ["M9", 164.556, 33.660],
+    ["M9", 196.956, 22.860], ["M9", 202.356, 22.860], ["M9", 207.756, 22.860], ["M9", 196.956, 28.260], ["M9", 202.356, 28.260], ["M9", 207.756, 28.260], ["M9", 196.956, 33.660], ["M9", 202.356, 33.660], ["M9", 207.756, 33.660],
+    ["M9", 24.156, 66.060], ["M9", 29.556, 66.060], ["M9", 34.956, 66.060], ["M9", 24.156, 71.460], ["M9", 29.556, 71.460], ["M9", 34.956, 71.460], ["M9", 24.156, 76.860], ["M9", 29.556, 76.860], ["M9", 34.956, 76.860],
+    ["M9", 67.356, 66.060], ["M9", 72.756, 66.060], ["M9", 78.156, 66.060], ["M9", 67.356, 71.460], ["M9", 72.756, 71.460], ["M9", 78.156, 71.460], ["M9", 67.356, 76.860], ["M9", 72.756, 76.860], ["M9", 78.156, 76.860],
+    ["M9", 110.556, 66.060], ["M9", 115.956, 66.060], ["M9", 121.356, 66.060], ["M9", 110.556, 71.460], ["M9", 115.956, 71.460], ["M9", 121.356, 71.460], ["M9", 110.556, 76.860], ["M9", 115.956, 76.860], ["M9", 121.356, 76.860],
+    ["M9", 153.756, 66.060], ["M9", 159.156, 66.060], ["M9", 164.556, 66.060], ["M9", 153.756, 71.460], ["M9", 159.156, 71.460], ["M9", 164.556, 71.460], ["M9", 153.756, 76.860], ["M9", 159.156, 76.860], ["M9", 164.556, 76.860],
+    ["M9", 196.956, 66.060], ["M9", 202.356, 66.060], ["M9", 207.756, 66.060], ["M9", 196.956, 71.460], ["M9", 202.356, 71.460], ["M9", 207.756, 71.460], ["M9", 196.956, 76.860], ["M9", 202.356, 76.860], ["M9", 207.756, 76.860],
+    ["M9", 24.156, 109.260], ["M9", 29.556, 109.260], ["M9", 34.956, 109.260], ["M9", 24.156, 114.660], ["M9", 29.556, 114.660], ["M9", 34.956, 114.660], ["M9", 24.156, 120.060], ["M9", 29.556, 120.060], ["M9", 34.956, 120.060],
+    ["M9", 67.356, 109.260], ["M9", 72.756, 109.260], ["M9", 78.156, 109.260], ["M9", 67.356, 114.660], ["M9", 72.756, 114.660], ["M9", 78.156, 114.660], ["M9", 67.356, 120.060], ["M9", 72.756, 120.060], ["M9", 78.156, 120.060],
+    ["M9", 110.556, 109.260], ["M9", 115.956, 109.260], ["M9", 121.356, 109.260], ["M9", 110.556, 114.660], ["M9", 115.956, 114.660], ["M9", 121.356, 114.660], ["M9", 110.556, 120.060], ["M9", 115.956, 120.060], ["M9", 121.356, 120.060],
+    ["M9", 153.756, 109.260], ["M9", 159.156, 109.260], ["M9", 164.556, 109.260], ["M9", 153.756, 114.660], ["M9", 159.156, 114.660], ["M9", 164.556, 114.660], ["M9", 153.756, 120.060], ["M9", 159.156, 120.060], ["M9", 164.556, 120.060],
+    ["M9", 196.956, 109.260], ["M9", 202.356, 109.260], ["M9", 207.756, 109.260], ["M9", 196.956, 114.660], ["M9", 202.356, 114.660], ["M9", 207.756, 114.660], ["M9", 196.956, 120.060], ["M9", 202.356, 120.060], ["M9", 207.756, 120.060],
 ]
