@@ -66,10 +66,11 @@ own-checks:
 	    echo "== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; \
 	done; exit $$failed
 
+# Eight sign-off jobs take about an hour on the routed block.
 signoff:
 	$(FLOW) finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(FLOW) handoff || status=1; \
 	exit $$status
