@@ -177,6 +177,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - -
      - -
      - 016-eco-pin-access.rst
+   * - 017
+     - 0668820
+     - GDS from run 015's global route with the ECO, ``signoff`` slack and electrical
+     - +0.0138
+     - 0.0
+     - +0.0031
+     - 0
+     - 0
+     - 10,639
+     - 017-eco-to-gds.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
