@@ -1,6 +1,7 @@
 SIGNOFF_CONFIG := signoff/sogamoso_dfe.toml
 FLOW := $(MAKE) -f flow/Makefile
-CI_FLOW := $(MAKE) -j1 -f flow/Makefile FLOW_VARIANT=ci NUM_CORES=6 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+CI_FLOW := $(MAKE) -j1 -f flow/Makefile FLOW_VARIANT=ci NUM_CORES=6 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+    PRE_RESIZE_TCL=$(CURDIR)/flow/scripts/ci_resize.tcl
 CI_RESULTS := build/flow/results/asap7/sogamoso_dfe/ci
 RESULTS := build/flow/results/asap7/sogamoso_dfe/base
 JOBS ?= 6

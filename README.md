@@ -18,9 +18,10 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 **Status: not signed off.** Run 015 took the block to GDS, and a full `signoff` run on its final
 database passed every check in both modes at SS, TT and FF but three: shift-mode hold and removal on
 the reset ports, the slew of the `scan_mode` net, and static IR drop (7.7% on VDD, 6.0% on VSS,
-against 3%). An ECO for the first two failed on the routed database (run 016) and now runs ahead of
-detailed routing, where it has not yet reached GDS. The power grid and the LMS counters' clock
-arrivals (23.6 ps early, against 20 ps) are the open work.
+against 3%). Run 017 routed the same database with the ECO step ahead of detailed routing, and
+`signoff` slack and electrical now pass in both modes. The power grid has been rebuilt since (1.73%
+on VDD in a grid trial) and has not yet been routed. The LMS counters' clock arrivals (24.0 ps
+early, against 20 ps) stay open.
 
 ## RTL freeze
 
@@ -32,23 +33,25 @@ The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. The run t
 
 Layout figures come from run 015 (flow of commit d2d8f13 on the RTL of a11abf6): `signoff`
 on the final database (`-j 8 --record`), `make own-checks` on the same database. Bench, coverage
-and mutant figures come from the same `signoff` run.
+and mutant figures come from the same `signoff` run. Timing and electrical rows come from run 017
+(run 015's global route with the ECO of commit 0668820), `signoff --only slack,electrical`.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | at least 4.5 GS/s | 4.5045 GS/s | bench `workload`, `signoff` bench check |
 | latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | bench `workload` |
-| setup, func | met at SS and FF | +11.4 ps at SS, +258 ps at FF | `signoff` slack, run 015 |
-| hold, func | met at SS and FF | +6.4 ps at SS, +3.8 ps at FF | same |
-| setup, shift | met at SS and FF | +376 ps at SS | same |
-| hold and removal, shift | met at SS and FF | removal -56.6 ps at SS, -38.5 ps at FF, hold -31.9 ps at SS, all on reset ports (fails) | same |
-| slew, capacitance | Liberty and SDC limits | 9 pins of the `scan_mode` net at 0.445 ns against 0.32 ns at SS (fails) | `signoff` electrical, run 015 |
+| setup, func | met at SS and FF | +13.8 ps at SS, +262 ps at FF | `signoff` slack, run 017 |
+| hold, func | met at SS and FF | +7.5 ps at SS, +3.1 ps at FF | same |
+| setup, shift | met at SS and FF | +375 ps at SS | same |
+| hold and removal, shift | met at SS and FF | hold +7.5 ps at SS, +3.1 ps at FF; removal +74.4 ps at SS, +26.8 ps at FF | same |
+| slew, capacitance | Liberty and SDC limits | worst slew 0.295 ns against 0.32 ns at SS | `signoff` electrical, run 017 |
 | hold buffers | under 10% of standard-cell area | 1,343 buffers, 0.92% of 10,637 um2 (`scripts/check_cells.py`) | run 015, final |
 | SLVT share | at most 25% of cells | 15.6% of 79,197 cells | run 015, final |
 | `core_clk` insertion delay | at most 350 ps | 308.3 ps latest, 290.1 ps mean (`scripts/check_clock_tree.tcl`, routed SPEF at SS) | run 015, final |
 | skew outside the schedule | at most 80 ps | 38.9 ps | same |
 | schedule, every member within 20 ps | table RAMs -60 ps, others 0 | tables +18.4 ps worst, snapshot +4.0, gain ratio +7.8, pending updates -13.4; LMS counters -23.6 ps worst (fails) | same |
 | static IR drop | 3% per rail | 7.73% VDD, 6.04% VSS (fails), worst at the top table RAMs; estimate, RAM power from Liberty and the specification's figures | `signoff` ir, run 015 |
+| static IR drop, new grid | 3% per rail | 1.73% VDD, 1.54% VSS in the grid trial (not routed yet; estimate) | `make -f flow/Makefile pdn-trial` on run 017's database |
 | DRC, LVS, antennas | clean | clean (DRC on 62 of 308 windows as `signoff` samples them; LVS traces metal to cell pins, the kit has no LVS deck) | `signoff` drc, lvs, run 015 |
 | die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 015 |
 | utilization at floorplan | 52% | 51.97% | run 015 |
@@ -60,21 +63,23 @@ and mutant figures come from the same `signoff` run.
 
 ## Open
 
-- Static IR drop is 7.7% on VDD and 6.0% on VSS against 3%. The average drop is 17.8 mV on VDD,
-  so the grid misses across the block, and the table column is about twice as bad. The grid
-  needs rework (strap area on M8 and M9, M5 and M6 density, and the table RAMs' supply pins).
-- The LMS counters arrive up to 23.6 ps early on the routed tree, against 20 ps. The tree step
-  centres each counter gate with placement parasitics, and routing moves them about 9.5 ps early.
-- The ECO for the shift-mode reset paths and the `scan_mode` net stopped with `DRT-1231` when it
-  was routed on the routed database (run 016). It now runs at the start of detailed routing and
-  has not yet been routed to GDS there, so the hold, removal and slew misses of run 015 stand.
+- Static IR drop was 7.7% on VDD and 6.0% on VSS against 3% on the routed grid of runs 015 and
+  017. The grid was rebuilt for the table column (doc/plan.rst, Power grid) and reads 1.73% and
+  1.54% in a grid trial, with each bump's pad landing on nine strap crossings; with one source a
+  bump it reads 2.84%. No routed run has it yet.
+- The LMS counters arrive up to 24.0 ps early on the routed tree, against 20 ps. The tree step
+  centres each counter gate with placement parasitics, and routing moves them about 10 ps early.
+- The drop analysis adds the specification's 1.5 mW a table RAM and 5 mW a snapshot RAM on top
+  of their Liberty power (3.2 mW each), so it takes 4.7 and 8.2 mW, not the specification's
+  figures. This makes the IR figure pessimistic, and it is left so.
 - `signoff` has not given SIGNOFF PASS, so the block is not signed off. `signoff/pending`
   lists every miss with its figure.
 - The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
   padded or cut; run 001 has the counts.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI takes about 30 minutes from a clean clone, against the 20 aimed at.
+- CI took about 35 minutes from a clean clone, against the 20 aimed at. CI's placement now
+  leaves out `repair_design`, which took 10 of them.
 
 ## Known weaknesses
 
