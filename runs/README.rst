@@ -187,6 +187,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,639
      - 017-eco-to-gds.rst
+   * - 018
+     - 3fd0b5e
+     - global route, new LMS gate step (run 015's placement)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 018-lms-gates.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
