@@ -188,7 +188,7 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 10,639
      - 017-eco-to-gds.rst
    * - 018
-     - 3fd0b5e
+     - abd066a
      - global route, new LMS gate step (run 015's placement)
      - -
      - -
