@@ -65,6 +65,14 @@ on the tree step's database passes every group (LMS counters +3.6 ps mean, +13.0
 an insertion delay of 330.7 ps and skew of 39.9 ps on the M5 estimate. Timing repair after the
 tree added 1,237 buffers, against 1,233 before.
 
+The same tree step on the placement of the ``make signoff`` run of commit 1c6bb39, which has the
+new grid, kept A's leaves over 19.5 ps and B's over 7.9 ps, and chose ICGx2_ASAP7_75t_R behind
+BUFx6f for both gates. The clock-tree check on that tree step's database (M5 estimate) passes
+every group, with the LMS counters at +2.5 ps mean and +14.3 ps worst, the tables at -58.6 ps
+mean, an insertion delay of 326.7 ps and skew of 40.6 ps. It was taken through global route
+(no overflow) and not routed, because its detailed route would have shared the machine's memory
+with the sign-off run.
+
 Still open
 ----------
 
@@ -73,6 +81,7 @@ Still open
   ICGx1 chosen for A runs 7 to 9 ps late there. Adding run 015's shifts from global route to
   routing gives about -3 to +15 ps for A and -14 to -2 ps for B, inside 20 ps but unchecked.
 - Balancing the leaves on the M5 model, which tracked the routed spans better, and leaving ICGx1
-  out of the choice were not tried.
+  out of the choice were not tried. The leaf balance kept A's span at 9.8 ps on one placement and
+  19.5 ps on the other, so it does not yet hold from run to run.
 - No run with this tree step has been routed, and its hold and slew were not checked beyond the
   repair log. The ``make signoff`` run of commit 1c6bb39 started before this change.

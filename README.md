@@ -68,7 +68,10 @@ and mutant figures come from the same `signoff` run. Timing and electrical rows 
   1.54% in a grid trial, with each bump's pad landing on nine strap crossings; with one source a
   bump it reads 2.84%. No routed run has it yet.
 - The LMS counters arrive up to 24.0 ps early on the routed tree, against 20 ps. The tree step
-  centres each counter gate with placement parasitics, and routing moves them about 10 ps early.
+  measured its reference before the RAM spines delayed it by 5.4 ps, timed the gates on a wire
+  model heavier than the routed one, and left 26 ps between near and far leaves under each gate.
+  All three are changed (run 018), which puts the counters at -9.3 to +17.8 ps at global route,
+  not yet routed.
 - The drop analysis adds the specification's 1.5 mW a table RAM and 5 mW a snapshot RAM on top
   of their Liberty power (3.2 mW each), so it takes 4.7 and 8.2 mW, not the specification's
   figures. This makes the IR figure pessimistic, and it is left so.
