@@ -85,3 +85,12 @@ Still open
   19.5 ps on the other, so it does not yet hold from run to run.
 - No run with this tree step has been routed, and its hold and slew were not checked beyond the
   repair log. The ``make signoff`` run of commit 1c6bb39 started before this change.
+
+Outcome
+-------
+
+Run 019, the ``make signoff`` run of commit 1c6bb39 with the earlier tree step, routed its LMS
+counters at -0.6 ps on the mean and +17.4 ps worst, inside the 20 ps allowed, so the change was
+taken out again before it had been routed once. Its causes stand: the reference measured before
+the spines and A's 26 ps leaf spread leave run 019 with under 3 ps to spare. The change is in the
+history as commit abd066a for a later run.

@@ -76,31 +76,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Reference: mean arrival of the core_clk flops that no group names.
-proc reference_arrival {} {
-    upvar schedule schedule
-    set total 0.0
-    set count 0
-    foreach pin [get_pins -hierarchical */CLK] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set inst_name [$inst getName]
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
-            continue
-        }
-        if {[llength [scheduled_offset $inst_name]]} {
-            continue
-        }
-        set clocks [get_property $pin clocks]
-        if {[get_full_name $clocks] ne "core_clk"} {
-            continue
-        }
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    return [list [expr {$total / $count}] $count]
-}
-
 set root [[$block findBTerm core_clk] getNet]
-lassign [reference_arrival] reference count
+set total 0.0
+set count 0
+foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set inst_name [$inst getName]
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[llength [scheduled_offset $inst_name]]} {
+        continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[get_full_name $clocks] ne "core_clk"} {
+        continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+}
+set reference [expr {$total / $count}]
 utl::info FLW 931 [format "Mean arrival of %d unscheduled core_clk flops: %.1f ps." $count $reference]
 
 set taps {}
@@ -292,32 +287,13 @@ foreach entry $hung {
 
 # GATED GROUPS
 # A clock gate whose registers all belong to one group gets the delay that centres their
-# arrivals on the group's offset: a buffer ahead of its clock pin or none, and the gate's size
-# and threshold voltage. The LMS counters missed the 20 ps allowed in run 012 (22.7 ps early)
-# and run 015 (23.6 ps early). The tree's taps lie a buffer stage apart, too coarse for that.
-proc register_arrivals {registers} {
-    return [lmap inst $registers {arrival [$inst getName]/CLK}]
-}
-
+# arrivals on the group's offset: a buffer ahead of its clock pin or none, and its drive
+# strength. The LMS counters' gates left their registers up to 22.7 ps early in run 012,
+# against 20 ps allowed. The tree's taps lie a buffer stage apart in arrival, too coarse for that.
 proc arrival_span {registers} {
-    set values [register_arrivals $registers]
+    set values [lmap inst $registers {arrival [$inst getName]/CLK}]
     return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# The gates are timed with clock wires of 0.12 fF/um rather than M5's 0.17 fF/um. Run 015's
-# SPEF gave its clock nets 0.15 fF/um and the gates' output nets 0.11 fF/um, and with 0.12 fF/um
-# its CTS database put the unscheduled flops at 290.2 ps against 291.8 ps routed (311.9 ps on M5).
-set_wire_rc -clock -resistance 1.93005E-02 -capacitance 0.12
-
-# The reference is measured again, because a RAM spine on a tap above the register tree delays
-# every unscheduled flop but no gate (by 5.4 ps in run 015).
-estimate_parasitics -placement
-lassign [reference_arrival] reference count
-utl::info FLW 943 [format "Mean arrival of %d unscheduled core_clk flops with the gates' wire model: %.1f ps." $count $reference]
 
 set gated {}
 foreach gate [$block getInsts] {
@@ -340,113 +316,10 @@ foreach gate [$block getInsts] {
     lappend gated [list [lindex $names 0] $gate $registers $target]
 }
 
-# LEAF BALANCE
-# The tree builder drives each gate's leaf buffers over wires of up to 100 um, so the leaves near
-# a driver clock their registers up to 25 ps before the far ones. Each leaf is downsized until
-# its registers' mean arrival meets that of the latest leaf under the same gate.
-set leaf_masters {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L}
-set leaf_registers [dict create]
-set leaf_gate [dict create]
-foreach entry $gated {
-    lassign $entry group gate registers target
-    foreach inst $registers {
-        set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-        if {[[$leaf getMaster] getName] ni $leaf_masters} {
-            continue
-        }
-        dict lappend leaf_registers $leaf $inst
-        dict set leaf_gate $leaf $gate
-    }
-}
-
-proc size_leaves {sizes} {
-    dict for {leaf master} $sizes {
-        $leaf swapMaster [[ord::get_db] findMaster $master]
-    }
-}
-
-# Delay of each size from the leaf's input to the mean of its registers
-set leaf_delays [dict create]
-foreach master $leaf_masters {
-    size_leaves [dict map {leaf registers} $leaf_registers {set master}]
-    estimate_parasitics -placement
-    dict for {leaf registers} $leaf_registers {
-        dict set leaf_delays $leaf $master [expr {[mean [register_arrivals $registers]] - [arrival [$leaf getName]/A]}]
-    }
-}
-
-set strongest [lindex $leaf_masters 0]
-set sizes [dict map {leaf registers} $leaf_registers {set strongest}]
-set kept_sizes [dict create]
-for {set pass 0} {$pass <= 3} {incr pass} {
-    size_leaves $sizes
-    estimate_parasitics -placement
-    foreach entry $gated {
-        lassign $entry group gate registers target
-        lassign [arrival_span $registers] earliest latest
-        utl::info FLW 941 [format "Leaf pass %d, %s, %s: registers %.1f to %.1f ps." \
-            $pass $group [$gate getName] $earliest $latest]
-        if {![dict exists $kept_sizes $gate] || $latest - $earliest < [lindex [dict get $kept_sizes $gate] 0]} {
-            dict set kept_sizes $gate [list [expr {$latest - $earliest}] \
-                [dict filter $sizes script {leaf master} {expr {[dict get $leaf_gate $leaf] eq $gate}}]]
-        }
-    }
-    set goals [dict create]
-    dict for {leaf registers} $leaf_registers {
-        set gate [dict get $leaf_gate $leaf]
-        set latest [expr {[arrival [$leaf getName]/A] + [dict get $leaf_delays $leaf $strongest]}]
-        if {![dict exists $goals $gate] || $latest > [dict get $goals $gate]} {
-            dict set goals $gate $latest
-        }
-    }
-    dict for {leaf registers} $leaf_registers {
-        set goal [dict get $goals [dict get $leaf_gate $leaf]]
-        set input [arrival [$leaf getName]/A]
-        set best_error 1e9
-        dict for {master delay} [dict get $leaf_delays $leaf] {
-            if {abs($input + $delay - $goal) < $best_error} {
-                set best_error [expr {abs($input + $delay - $goal)}]
-                dict set sizes $leaf $master
-            }
-        }
-    }
-}
-dict for {gate entry} $kept_sizes {
-    size_leaves [lindex $entry 1]
-    utl::info FLW 942 [format "%s: leaves kept with the registers over %.1f ps." [$gate getName] [lindex $entry 0]]
-}
-
-# GATE DELAY
-# Each gate master is timed on the tree, and each delay buffer ahead of the first master. Their
-# sums estimate every pairing, and the two unmeasured pairings estimated closest are timed too.
-# Timing every pairing took over 30 minutes for the two gates, at 19 s a pairing.
 set delay_masters {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
-set gate_masters {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L
-    ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_L}
-
-# Returns how far the registers' centre lies from the target with the gate as master, behind the
-# delay buffer as buffer or on the tree if buffer is none.
-proc time_gate {entry delay buffer master} {
-    lassign $entry group gate registers target
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    if {$buffer eq "none"} {
-        $clock_pin connect [[$delay findITerm A] getNet]
-    } else {
-        $delay swapMaster [[ord::get_db] findMaster $buffer]
-        $clock_pin connect [[$delay findITerm Y] getNet]
-    }
-    $gate swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    lassign [arrival_span $registers] earliest latest
-    utl::info FLW 938 [format "%s, %s as %s behind %s: registers %.1f to %.1f ps, target %.1f ps." \
-        $group [$gate getName] $master $buffer $earliest $latest $target]
-    return [expr {($earliest + $latest) / 2.0 - $target}]
-}
-
 foreach entry $gated {
     lassign $entry group gate registers target
+    regexp {^ICGx[^_]*(_.*)$} [[$gate getMaster] getName] -> flavor
     set clock_pin [$gate findITerm CLK]
     set tree_net [$clock_pin getNet]
     set delay_net [odb::dbNet_create $block "[$gate getName]_clock"]
@@ -457,44 +330,30 @@ foreach entry $gated {
     $delay setLocation {*}[$gate getLocation]
     $delay setPlacementStatus PLACED
 
-    set measured [dict create]
-    foreach master $gate_masters {
-        dict set measured [list none $master] [time_gate $entry $delay none $master]
-    }
-    set first [lindex $gate_masters 0]
-    set added [dict create none 0.0]
-    foreach buffer $delay_masters {
-        set miss [time_gate $entry $delay $buffer $first]
-        dict set measured [list $buffer $first] $miss
-        dict set added $buffer [expr {$miss - [dict get $measured [list none $first]]}]
-    }
-    set estimates {}
-    dict for {buffer delay_added} $added {
-        foreach master $gate_masters {
-            set estimate [expr {[dict get $measured [list none $master]] + $delay_added}]
-            lappend estimates [list $buffer $master [expr {abs($estimate)}]]
+    set kept ""
+    foreach buffer [list none {*}$delay_masters] {
+        $clock_pin disconnect
+        if {$buffer eq "none"} {
+            $clock_pin connect $tree_net
+        } else {
+            $delay swapMaster [$db findMaster $buffer]
+            $clock_pin connect $delay_net
         }
-    }
-    set timed 0
-    foreach estimate [lsort -real -index 2 $estimates] {
-        lassign $estimate buffer master
-        if {$timed == 2} {
-            break
-        }
-        if {![dict exists $measured [list $buffer $master]]} {
-            dict set measured [list $buffer $master] [time_gate $entry $delay $buffer $master]
-            incr timed
+        foreach size {ICGx1 ICGx2} {
+            $gate swapMaster [$db findMaster ${size}${flavor}]
+            estimate_parasitics -placement
+            lassign [arrival_span $registers] earliest latest
+            set miss [expr {($earliest + $latest) / 2.0 - $target}]
+            utl::info FLW 938 [format "%s, %s as %s behind %s: registers %.1f to %.1f ps, target %.1f ps." \
+                $group [$gate getName] $size $buffer $earliest $latest $target]
+            if {$kept eq "" || abs($miss) < abs([lindex $kept 2])} {
+                set kept [list $buffer $size $miss]
+            }
         }
     }
 
-    set kept ""
-    dict for {pairing miss} $measured {
-        if {$kept eq "" || abs($miss) < abs([lindex $kept 2])} {
-            set kept [list {*}$pairing $miss]
-        }
-    }
-    lassign $kept buffer master miss
-    $gate swapMaster [$db findMaster $master]
+    lassign $kept buffer size miss
+    $gate swapMaster [$db findMaster ${size}${flavor}]
     $clock_pin disconnect
     if {$buffer eq "none"} {
         $clock_pin connect $tree_net
@@ -505,9 +364,8 @@ foreach entry $gated {
         $clock_pin connect $delay_net
     }
     utl::info FLW 939 [format "%s, %s: %s behind %s, centre %+.1f ps from the target." \
-        $group [$gate getName] $master $buffer $miss]
+        $group [$gate getName] $size $buffer $miss]
 }
-source $::env(LAYER_PARASITICS_FILE)
 
 # TIMING REPAIR
 # The SDC is read again now that the tree exists, so that the port budgets count from the
