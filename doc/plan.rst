@@ -545,7 +545,8 @@ grid on the final database and solves one rail with the last sign-off run's inst
      - 12.1 mV (1.73%)
      - 1.9 mV
 
-The first row equals the sign-off figure of run 015, which the trial reproduces.
+The first row equals the sign-off figure of run 015, which the trial reproduces. Routed in run 019,
+this grid read 1.73% on ``VDD`` and 1.55% on ``VSS`` in sign-off.
 
 Clock tree and skew schedule
 ----------------------------

@@ -117,6 +117,7 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 | `make scan-shift` | shift through every chain of the final netlist, with a cut link and a bad chain list that must fail |
 | `make own-checks` | floorplan, scan, cell-mix and clock-tree checks on the final database with their bad cases, the reset simulation and the scan shift |
 | `make handoff` | GDS, abstract LEF, a Liberty view for each corner (one session each, from the SDC without its input driving cell), netlist, SPEF, both SDCs and the skew schedule with its measured arrivals, in `build/handoff` |
-| `make signoff` | the whole flow, a full `signoff` run, the own checks and the hand-off views |
+| `make signoff` | the whole flow, a full `signoff` run (8 jobs, figures recorded), the own checks and the hand-off views |
+| `make -f flow/Makefile pdn-trial` | the grid of `flow/scripts/pdn.tcl` rebuilt on the final database and one rail's static drop solved, with the last sign-off run's instance power; for comparing grids, not a sign-off figure |
 
 Every run that decided something is recorded in [runs/](runs/README.rst).
