@@ -53,6 +53,18 @@ Static drop is 1.73% (12.1 mV) on ``VDD`` and 1.55% on ``VSS``, as the grid tria
 routed. The lock check is not applicable in a clone that has no copy of the locked limits beside
 it.
 
+With ``signoff/pending`` emptied (the ``ir`` row, and the rows of the LMS counters and of
+``make signoff``, which this run cleared), a second full run on the same netlist, database and
+GDS, in the project's working checkout (``-j 8 --record``, 53 minutes), read::
+
+    PASS  ir           2 of 2 items passed, 1232 s
+    PASS  drc          3 of 3 items passed, 1292 s
+    PASS  mutants      2 of 2 items passed, 1486 s
+    PASS  rtl          6 of 6 items passed, 1932 s
+    SIGNOFF PASS sogamoso_dfe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of the first run and are in runs/signoff.csv.
+
 .. list-table:: Sign-off figures, runs 015 and 019
    :header-rows: 1
 
@@ -89,6 +101,10 @@ hold path at FF runs from the snapshot capture register into the ping RAM's writ
 
 Own checks
 ----------
+
+All own checks passed, and ``make handoff`` wrote the views. The slow view times
+``hist_data[0]`` at 385 ps from ``core_clk`` and the fast one at 226 ps (first table entry), each
+written in a session of its own.
 
 - ``check-final``: utilization 51.97% at floorplan, die 216.432 x 135.270 um, M7 bands 33.4% of
   the tracks, 16 chains with all 8,360 scan flops, SLVT 15.7% of 79,304 cells, hold buffers

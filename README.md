@@ -15,11 +15,13 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** Run 019 rebuilt the block from a clean checkout to GDS with
-`make signoff`. Its `signoff` run passed 26 checks in both modes at SS, TT and FF and failed only
-`ir`, on a pending row written before the new grid was routed (the drop itself is 1.73%). The own
-checks all passed, and the hand-off views were written. A second `signoff` run on the same
-database, with that row removed, has not finished.
+**Status: SIGNOFF PASS** on run 019's database, with every own check passing. Run 019 rebuilt
+the block from a clean checkout of commit 1c6bb39 to GDS with `make signoff`. Its `signoff` run
+passed 26 checks in both modes at SS, TT and FF and failed only `ir`, on a pending row written
+before the new grid was routed (the drop itself was 1.73%). With that row and the other cleared
+rows taken out, a second full `signoff` run on the same database gave
+`SIGNOFF PASS sogamoso_dfe: 28 passed`. The flow of the current commit is that of 1c6bb39, but
+`make signoff` has not been run again on it.
 
 ## RTL freeze
 
