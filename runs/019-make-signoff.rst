@@ -55,7 +55,7 @@ it.
 
 With ``signoff/pending`` emptied (the ``ir`` row, and the rows of the LMS counters and of
 ``make signoff``, which this run cleared), a second full run on the same netlist, database and
-GDS, in the project's working checkout (``-j 8 --record``, 53 minutes), read::
+GDS, in the project's working checkout (``-j 8 --record``, 40 minutes), read::
 
     PASS  ir           2 of 2 items passed, 1232 s
     PASS  drc          3 of 3 items passed, 1292 s

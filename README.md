@@ -25,8 +25,8 @@ rows taken out, a second full `signoff` run on the same database gave
 
 ## RTL freeze
 
-The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. The run that reached GDS
-(run 015) has a die of 216.432 x 135.270 um (aspect 1.600) with the core at (3.456, 2.160) to
+The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. Each run that reached GDS
+(runs 015 and 019) has a die of 216.432 x 135.270 um (aspect 1.600) with the core at (3.456, 2.160) to
 (212.976, 133.110), 209.520 x 130.950 um. Later RTL changes go in as ECOs.
 
 ## Targets
