@@ -207,6 +207,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,650
      - 019-make-signoff.rst
+   * - 020
+     - 4c536ee
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, own checks, hand-off views
+     - +0.0073
+     - 0.0
+     - +0.0024
+     - 0
+     - 0
+     - 10,650
+     - 020-make-signoff-pass.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -15,25 +15,21 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: SIGNOFF PASS** on run 019's database, with every own check passing. Run 019 rebuilt
-the block from a clean checkout of commit 1c6bb39 to GDS with `make signoff`. Its `signoff` run
-passed 26 checks in both modes at SS, TT and FF and failed only `ir`, on a pending row written
-before the new grid was routed (the drop itself was 1.73%). With that row and the other cleared
-rows taken out, a second full `signoff` run on the same database gave
-`SIGNOFF PASS sogamoso_dfe: 28 passed`. The flow of the current commit is that of 1c6bb39, but
-`make signoff` has not been run again on it.
+**Status: SIGNOFF PASS.** Run 020 rebuilt the block from a clean checkout of commit 4c536ee with
+`make signoff` (flow to GDS, a full `signoff` run in both modes at SS, TT and FF, the own checks
+and the hand-off views). It gave `SIGNOFF PASS sogamoso_dfe: 27 passed`, with the lock check not
+applicable in the clone and passing in this checkout, and every own check passed. Its database
+and figures equal those of run 019, the first `make signoff` run (commit 1c6bb39).
 
 ## RTL freeze
 
 The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. Each run that reached GDS
-(runs 015 and 019) has a die of 216.432 x 135.270 um (aspect 1.600) with the core at (3.456, 2.160) to
+(runs 015, 019 and 020) has a die of 216.432 x 135.270 um (aspect 1.600) with the core at (3.456, 2.160) to
 (212.976, 133.110), 209.520 x 130.950 um. Later RTL changes go in as ECOs.
 
 ## Targets
 
-Figures come from run 019: `make signoff` on a clean clone of commit 1c6bb39 (flow to GDS, a full
-`signoff` run, the own checks and the hand-off views), and a second full `signoff` run on the same
-database in this checkout, with the pending rows that run 019 had cleared taken out
+Figures come from run 020, `make signoff` on a clean clone of commit 4c536ee with `signoff` 1.6d
 (`-j 8 --record`, runs/signoff.csv). The RTL is that of a11abf6.
 
 | target | limit | measured | from |
@@ -45,17 +41,17 @@ database in this checkout, with the pending rows that run 019 had cleared taken 
 | setup, shift | met at SS and FF | +410 ps at SS | same |
 | hold and removal, shift | met at SS and FF | hold +12.3 ps at SS, +2.4 ps at FF; removal +80.4 ps at SS, +30.5 ps at FF | same |
 | slew, capacitance | Liberty and SDC limits | none over | `signoff` electrical |
-| hold buffers | under 10% of standard-cell area | 1,363 buffers, 0.93% of 10,650 um2 (`scripts/check_cells.py`) | run 019, final |
+| hold buffers | under 10% of standard-cell area | 1,363 buffers, 0.93% of 10,650 um2 (`scripts/check_cells.py`) | run 020, final |
 | SLVT share | at most 25% of cells | 15.7% of 79,304 cells | same |
-| `core_clk` insertion delay | at most 350 ps | 312.7 ps latest, 292.0 ps mean (`scripts/check_clock_tree.tcl`, routed SPEF at SS) | run 019, final |
+| `core_clk` insertion delay | at most 350 ps | 312.7 ps latest, 292.0 ps mean (`scripts/check_clock_tree.tcl`, routed SPEF at SS) | run 020, final |
 | skew outside the schedule | at most 80 ps | 41.8 ps | same |
 | schedule, every member within 20 ps | table RAMs -60 ps, others 0 | tables +17.9 ps worst, snapshot +0.7, gain ratio +11.7, LMS counters +17.4, pending updates -12.4 | same |
 | static IR drop | 3% per rail | 1.73% VDD (12.1 mV), 1.55% VSS; estimate, RAM power from Liberty and the specification's figures | `signoff` ir |
 | DRC, LVS, antennas | clean | clean (LVS traces metal to cell pins, the kit has no LVS deck) | `signoff` drc, lvs |
-| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 019 |
-| utilization at floorplan | 52% | 51.97% | run 019 |
-| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | run 019 final (`scripts/check_floorplan.py`) |
-| scan chains | 16 chains, one domain each | 16 chains of 90 to 581 flops, all 8,360 scan flops; every chain shifts on the final netlist (`tests/scan_shift`) | run 019 |
+| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 020 |
+| utilization at floorplan | 52% | 51.97% | run 020 |
+| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | run 020 final (`scripts/check_floorplan.py`) |
+| scan chains | 16 chains, one domain each | 16 chains of 90 to 581 flops, all 8,360 scan flops; every chain shifts on the final netlist (`tests/scan_shift`) | run 020 |
 | cells | about 50,000 planned | 81,528 synthesized (`DIFF_TAPS` = 5) | run 001, `signoff` size |
 | bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff` mutants |
 | bench coverage | 90% of lines and branches | 98.3% of lines, 93.9% of branches | `signoff` coverage |
@@ -63,8 +59,8 @@ database in this checkout, with the pending rows that run 019 had cleared taken 
 ## Open
 
 - The table RAMs' worst arrival is 2.1 ps and the LMS counters' 2.6 ps inside the schedule's
-  20 ps, on run 019's placement. The LMS counters missed by 3.6 ps in run 015 with the same
-  tree step. Run 018 found why (a reference measured before the RAM spines, a wire model heavier
+  20 ps, on the placement of runs 019 and 020. The LMS counters missed by 3.6 ps in run 015
+  with the same tree step. Run 018 found why (a reference measured before the RAM spines, a wire model heavier
   than the routed one, and 26 ps between near and far leaves under each gate) and tried a fix
   that has not been routed.
 - The drop analysis adds the specification's 1.5 mW a table RAM and 5 mW a snapshot RAM on top
@@ -76,8 +72,9 @@ database in this checkout, with the pending rows that run 019 had cleared taken 
   padded or cut; run 001 has the counts.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took about 35 minutes from a clean clone, against the 20 aimed at. CI's placement now
-  leaves out `repair_design`, which took 10 of them.
+- CI took 20 minutes 39 seconds on a clean clone of commit 4c536ee with an empty HOME, against
+  the 20 aimed at, with `make signoff` running beside it. CI's placement leaves out
+  `repair_design`, which took 10 minutes.
 
 ## Known weaknesses
 
