@@ -7,22 +7,12 @@ create_clock -name cfg_clk -period 8000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Before the tree is built, the table RAMs are modelled as clocked 60 ps early, as the skew
-# schedule intends, so that placement and repair see their read paths as they will be.
-# The tree builder ignores this latency, and after the tree the real arrivals are timed.
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_latency -60 [get_pins {*.u_table_*.u_macro/clk}]
-}
-
 # MODE
 # Functional mode: scan is off and the reset synchronizers are in use.
 set_case_analysis 0 [get_ports scan_mode]
 # Functional mode: every scan flop takes its functional input and the clock gates follow their
-# enables. The flow sets FLOW_SCAN_EN_FREE and leaves scan_en free instead, because the resizer
-# neither buffers a net under case analysis nor repairs the shift paths behind it.
-if {![info exists ::env(FLOW_SCAN_EN_FREE)]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# enables.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95

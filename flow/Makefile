@@ -19,6 +19,7 @@ $(FLOORPLAN_DIR)/floorplan.tcl: $(RESULTS_DIR)/1_synth.odb $(FLOW_DIR)/floorplan
 	    --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM --out $(FLOORPLAN_DIR)
 
 # Each stage also depends on its own hook scripts, so a change restarts the flow there.
+$(RESULTS_DIR)/1_synth.odb: $(POST_SYNTH_TCL)
 $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOORPLAN_DIR)/floorplan.tcl $(POST_FLOORPLAN_TCL)
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOORPLAN_DIR)/floorplan.tcl $(MACRO_PLACEMENT_TCL)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOORPLAN_DIR)/floorplan.tcl

@@ -11,8 +11,9 @@ RTL_LIST ?= $(PROJECT_DIR)/rtl/files.f
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-# The flow times scan_en as a signal, so that the SE tree is buffered (see func.sdc).
-export FLOW_SCAN_EN_FREE = 1
+# The flow's own constraints join the SDC when synthesis writes its database, and every later
+# stage reads them from there.
+export POST_SYNTH_TCL = $(FLOW_DIR)/scripts/flow_constraints.tcl
 
 # LIBRARIES
 RAM_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x28.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -372,6 +372,7 @@ foreach entry $gated {
 # tree's mean arrival, and the RAMs lose the latency they had before the tree.
 unset_clock_latency [get_pins {*.u_table_*.u_macro/clk}]
 read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/scripts/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
