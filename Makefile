@@ -44,7 +44,7 @@ model-test:
 reset-x:
 	tests/reset_x/run.sh $(RESULTS)/1_2_yosys.v
 
-# Shift through every chain of the routed netlist, with a cut link and a bad chain list that must fail
+# Trace every chain of the routed netlist against its list and shift it, with bad cases that must fail
 scan-shift:
 	tests/scan_shift/run.sh --self-check $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt
 

@@ -75,9 +75,10 @@ def break_list(chains, out):
     print(f"scan_broken_link: chain 15 lists {lines[last].strip()} twice")
 
 
-if len(sys.argv) == 4 and sys.argv[1] == "--list":
-    break_list(sys.argv[2], sys.argv[3])
-elif len(sys.argv) == 4:
-    break_netlist(*sys.argv[1:])
-else:
-    sys.exit("usage: scan_broken_link.py NETLIST CHAINS OUT | --list CHAINS OUT")
+if __name__ == "__main__":
+    if len(sys.argv) == 4 and sys.argv[1] == "--list":
+        break_list(sys.argv[2], sys.argv[3])
+    elif len(sys.argv) == 4:
+        break_netlist(*sys.argv[1:])
+    else:
+        sys.exit("usage: scan_broken_link.py NETLIST CHAINS OUT | --list CHAINS OUT")
