@@ -55,6 +55,7 @@ synth floorplan place cts route finish handoff:
 # SIGN-OFF
 # The own checks all run even when one fails, and the target fails at the end if any did.
 OWN_CHECKS := \
+    "$(MAKE) bench" \
     "$(FLOW) check-final" \
     "$(FLOW) check-final-bad" \
     "$(FLOW) clock-tree" \

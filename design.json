@@ -85,7 +85,8 @@
    "+test=align",
    "+test=fusion",
    "+test=estimator",
-   "+test=snapshot"
+   "+test=snapshot",
+   "+test=register_port +core_period_ns=25"
   ]
  },
  "spec": "doc/plan.rst",

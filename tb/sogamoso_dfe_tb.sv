@@ -5,7 +5,8 @@ module sogamoso_dfe_tb;
   localparam int     DEPTH = 65536;            // recorded converter words per converter
   localparam longint NEVER = 64'sh3fff_ffff_ffff_ffff;
   localparam real    LATENCY_LIMIT = 20.0;     // core cycles
-  localparam int     ACK_LIMIT = 40;           // cfg_clk cycles outside resets
+  localparam int     ACK_LIMIT = 40;           // cfg_clk cycles outside resets, nominal core_clk
+  localparam real    NOMINAL_CORE_PERIOD = 0.888;
 
   localparam logic [15:0] ID_ADDR          = 16'h0000;
   localparam logic [15:0] CTRL_ADDR        = 16'h0001;
@@ -114,6 +115,7 @@ module sogamoso_dfe_tb;
   real   core_period = 0.888;
   real   cfg_period = 8.0;
   real   watchdog_ns = 200000.0;
+  int    ack_limit = ACK_LIMIT;
 
   int     diff_taps = 7;
   int     half_taps = 3;
@@ -162,6 +164,13 @@ module sogamoso_dfe_tb;
         diff_gain = 60; skew_shift = 19;
       end
     endcase
+  endfunction
+
+  // Timeouts are written for the nominal core clock and stretch with a slower one.
+  function automatic real core_time(input real nominal_ns);
+    if (core_period > NOMINAL_CORE_PERIOD)
+      return nominal_ns * core_period / NOMINAL_CORE_PERIOD;
+    return nominal_ns;
   endfunction
 
   // CLOCKS
@@ -877,6 +886,7 @@ module sogamoso_dfe_tb;
   int          ack_pulses = 0;
   int          accesses = 0;
   int          access_cycles_max = 0;
+  int          access_cycles_last = 0;
   bit          ack_timeout = 1'b0;
 
   // Assertion of cfg_rst_n takes effect within 3 cfg_clk cycles, and a netlist's flops start at
@@ -893,6 +903,8 @@ module sogamoso_dfe_tb;
         fail("cfg_ack with no request open");
       if (last_ack)
         fail("cfg_ack high for more than one cycle");
+      if (cfg_we === 1'b1 && cfg_rdata !== 32'd0)
+        fail($sformatf("cfg_ack for a write of %04h carries cfg_rdata %08h", cfg_addr, cfg_rdata));
       request_open = 1'b0;
       ack_seen = 1'b1;
       ack_data = cfg_rdata;
@@ -938,8 +950,8 @@ module sogamoso_dfe_tb;
         #1.0;
         if (core_rst_n === 1'b1 && cfg_rst_n === 1'b1)
           cycles++;
-        if (cycles > ACK_LIMIT) begin
-          fail($sformatf("no cfg_ack within %0d cfg_clk cycles for %s of %04h", ACK_LIMIT, agent_write ? "write" : "read", agent_addr));
+        if (cycles > ack_limit) begin
+          fail($sformatf("no cfg_ack within %0d cfg_clk cycles for %s of %04h", ack_limit, agent_write ? "write" : "read", agent_addr));
           ack_timeout = 1'b1;
           request_open = 1'b0;
         end
@@ -955,6 +967,7 @@ module sogamoso_dfe_tb;
       cfg_wdata = mix(accesses + 1);
       if (cycles > access_cycles_max)
         access_cycles_max = cycles;
+      access_cycles_last = cycles;
       if (live && !ack_timeout)
         window_end = $realtime + 40.0 * core_period;
       else if (live)
@@ -1027,7 +1040,7 @@ module sogamoso_dfe_tb;
     mode = sb_mode;
     sb_start(SB_OFF);
     reg_write(COMMAND_ADDR, 32'h1);
-    poll_status(INIT_BUSY, 1'b0, 3000.0, "table init");
+    poll_status(INIT_BUSY, 1'b0, core_time(3000.0), "table init");
     shadow_tables_ideal();
     repeat (40) @(negedge core_clk);
     sb_start(mode);
@@ -1066,6 +1079,7 @@ module sogamoso_dfe_tb;
   task automatic wait_running(input real timeout_ns, input string what);
     real t0;
     int  streak;
+    timeout_ns = core_time(timeout_ns);
     t0 = $realtime;
     streak = 0;
     running_ok = 1'b0;
@@ -1302,10 +1316,68 @@ module sogamoso_dfe_tb;
       reg_expect(SKEW_ADDR + 16'(s), 32'hFFFFFFFF, 32'h0, when);
   endtask
 
+  // A configuration reset cuts a request the given number of cycles after it rises, and the
+  // fabric makes its next request at the earliest time it may. The core can still finish the cut
+  // access and hold done well after the port is idle again, most of all with a slow core clock,
+  // so the next request must be served on its own. The cut request may be acknowledged only
+  // until the reset has taken effect.
+  logic [31:0] overlap_value = 32'h02000100;
+
+  task automatic cut_access(input int cycles, input bit write, input int index, output int acked);
+    logic [31:0] data;
+    logic [31:0] value;
+    int          pulses;
+    @(posedge cfg_clk);
+    #1.0;
+    pulses = ack_pulses;
+    cfg_req = 1'b1;
+    cfg_we = write;
+    cfg_addr = write ? LMS_TIMEOUT_ADDR : KNEE_HI_ADDR;
+    cfg_wdata = write ? 32'h0700 + 32'(index) : 32'hFFFF_FFFF;
+    request_open = 1'b1;
+    repeat (cycles) @(posedge cfg_clk);
+    #1.0;
+    cfg_rst_n = 1'b0;
+    rdata_check_on = 1'b0;
+    repeat (3) @(posedge cfg_clk);
+    #1.0;
+    request_open = 1'b0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_rst_n = 1'b1;
+    acked = ack_pulses - pulses;
+    repeat (4) @(posedge cfg_clk);
+    rdata_check_on = 1'b1;
+    repeat (3) @(posedge cfg_clk);
+
+    // Next requests, the first raised 8 cycles after the release
+    value = (32'h0001_0001 * 32'(index)) & 32'h03FF03FF;
+    if (write) begin
+      cfg_access(1'b0, OVERLAP_ADDR, 32'd0, data, 1'b0);
+      if (data !== overlap_value)
+        fail($sformatf("cut %0d: first read after cfg reset gives %08h, OVERLAP holds %08h", cycles, data, overlap_value));
+    end
+    cfg_access(1'b1, OVERLAP_ADDR, value, data, 1'b0);
+    cfg_access(1'b0, OVERLAP_ADDR, 32'd0, data, 1'b0);
+    if (data !== value)
+      fail($sformatf("cut %0d: OVERLAP written %08h after cfg reset reads %08h", cycles, value, data));
+    overlap_value = value;
+
+    // The cut access may or may not have taken place
+    reg_read(LMS_TIMEOUT_ADDR, data);
+    if (data !== 32'h1000 && !(write && data === 32'h0700 + 32'(index)))
+      fail($sformatf("cut %0d: LMS_TIMEOUT reads %08h after a cut %s", cycles, data, write ? "write" : "read"));
+    if (data !== 32'h1000)
+      reg_write(LMS_TIMEOUT_ADDR, 32'h1000);
+  endtask
+
   task automatic test_register_port();
     logic [31:0] data;
     logic [31:0] unused;
     logic [15:0] unmapped [14];
+    int          cut_last;
+    int          cut_acked;
+    int          acked;
     scene = SCENE_PULSES;
     random_mismatch(1.0, 0.005, 0.0);
     bring_up(0.3, 0.7);
@@ -1408,6 +1480,21 @@ module sogamoso_dfe_tb;
       reg_expect(SNAP_ADDR + 16'(4 * i * 37 + i), 32'hFFFFFFFF, 32'h0, "SNAP with no readable buffer");
     expect_status(32'hFF, 32'h03, "STATUS while running");
     pass("STATUS PAIRED and RUNNING, snapshot reads 0 while empty");
+
+    // Configuration reset cutting an access
+    // The cut points run up to the cycle of a normal acknowledge, measured on the same read.
+    reg_read(KNEE_HI_ADDR, data);
+    cut_last = access_cycles_last;
+    cut_acked = 0;
+    for (int cut = 1; cut <= cut_last; cut++)
+      for (int write = 0; write < 2; write++) begin
+        cut_access(cut, write == 1, 2 * cut + write, acked);
+        cut_acked += acked;
+      end
+    reg_write(OVERLAP_ADDR, 32'h02000100);
+    expect_status(32'hFF, 32'h03, "STATUS after the cut accesses");
+    pass($sformatf("cfg reset at %0d points of an access of %0d cycles (%0d acknowledged before it took effect): next request at the earliest, served once with its own data",
+                   2 * cut_last, cut_last, cut_acked));
   endtask
 
   // CORE AND CONFIGURATION RESETS
@@ -2529,7 +2616,68 @@ module sogamoso_dfe_tb;
       fail($sformatf("GAIN_RATIO did not return from 8400 towards 8000: %04h", data[15:0]));
     pass($sformatf("GAIN_RATIO written while tracking kept the host value and returned to %04h", data[15:0]));
     reg_write(CTRL_ADDR, 32'd0);
+
     expect_status(32'h0F, 32'h03, "STATUS after the estimator run");
+  endtask
+
+  // LIVE SKEW ON B
+  // A known skew on B sub-ADC 5 under the workload's returns. B sees the pulses at 1/16 of A's
+  // height, so its sign statistic is weak. The coefficient must still cover at least half the
+  // way to the skew's value within the run.
+  task automatic test_skew_live();
+    logic [31:0] data;
+    int          values [16];
+    int          sum_b;
+    int          windows_a;
+    int          windows_b;
+    int          windows_a0;
+    int          windows_b0;
+    int          start_b;
+    real         expected;
+    scene = SCENE_PULSES;
+    pulse_amp_max = 9000.0;
+    pulse_spacing = 32.0;
+    pulse_width = 2.5;
+    base_level = 30.0;
+    uniform_amp = 1'b0;
+    noise_amp[0] = 0.6;
+    noise_amp[1] = 0.6;
+    ideal_converters();
+    mis_skew[1][5] = 0.1;
+    bring_up(0.1, 0.5);
+    table_init();
+    sb_start(SB_FLAGS);
+    reg_write(GAIN_RATIO_ADDR, 32'h8000);
+    reg_write(OFFSET_B_ADDR, 32'h0);
+    for (int s = 0; s < 16; s++)
+      reg_write(SKEW_ADDR + 16'(s), 32'h0);
+    expected = 0.1 * real'(64'd1 << skew_shift) / real'(diff_gain) * 7.0 / 8.0;
+    reg_write(LMS_CFG_ADDR, lms_cfg(7, 8, 4, 1, 8));
+    reg_write(LMS_TIMEOUT_ADDR, 32'd8);
+    reg_read(SKEW_ADDR + 16'd13, data);
+    start_b = int'($signed(data[11:0]));
+    read_windows(windows_a0, windows_b0);
+    reg_write(CTRL_ADDR, SKEW_EN);
+    for (int i = 0; i < 8; i++) begin
+      wait_ns(10000.0);
+      reg_read(SKEW_ADDR + 16'd13, data);
+      values[13] = int'($signed(data[11:0]));
+      $display("NOTE %0.0f ns [%s] SKEW[13] %0d, expected near %0.0f", $realtime, test_name, values[13], expected);
+    end
+    freeze_estimator();
+    read_windows(windows_a, windows_b);
+    read_skew(values);
+    sum_b = 0;
+    for (int s = 0; s < 8; s++)
+      sum_b += values[8 + s];
+    if (sum_b != 0)
+      fail($sformatf("B skew coefficients left a zero mean: sum %0d", sum_b));
+    if (real'(values[13]) < 0.5 * expected || real'(values[13]) > 1.5 * expected)
+      fail($sformatf("SKEW[13] went from %0d to %0d in %0d windows for a B lag of 0.1 samples, expected near %0.0f",
+                     start_b, values[13], (windows_b - windows_b0) & 16'hFFFF, expected));
+    pass($sformatf("late B sub-ADC 5 under pulse returns: SKEW[13] from %0d to %0d in %0d windows (expected near %0.0f)",
+                   start_b, values[13], (windows_b - windows_b0) & 16'hFFFF, expected));
+    expect_status(32'h0F, 32'h03, "STATUS after the live skew run");
   endtask
 
   // ESTIMATOR STEPS AND POSTING
@@ -2945,15 +3093,22 @@ module sogamoso_dfe_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+
+    // A run can override the sign-off period, and the converter clocks follow the core.
+    void'($value$plusargs("core_period_ns=%f", core_period));
     if (test_name == "collisions")
       watchdog_ns = 300000.0;
+    watchdog_ns = core_time(watchdog_ns);
+    if (core_period > NOMINAL_CORE_PERIOD)
+      ack_limit = ACK_LIMIT + int'($ceil(24.0 * (core_period - NOMINAL_CORE_PERIOD) / cfg_period));
+    $display("NOTE core_clk and converter clocks %0.3f ns, cfg_clk %0.3f ns, cfg_ack limit %0d cfg_clk cycles", core_period, cfg_period, ack_limit);
     set_taps(7);
     ideal_converters();
     fork
       watchdog();
       cfg_agent();
     join_none
-    if (!(test_name inside {"workload", "register_port", "resets_core", "resets_converter", "frame_errors", "align", "fusion", "snapshot", "collisions", "clipping", "estimator"})) begin
+    if (!(test_name inside {"workload", "register_port", "resets_core", "resets_converter", "frame_errors", "align", "fusion", "snapshot", "collisions", "clipping", "estimator", "skew_live"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -3050,6 +3205,14 @@ module sogamoso_dfe_tb;
     wait (started);
     if (test_name == "estimator") begin
       test_estimator();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "skew_live") begin
+      test_skew_live();
       end_test();
     end
   end
