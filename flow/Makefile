@@ -125,20 +125,33 @@ check-final-bad: $(RESULTS_DIR)/6_final.odb
 	done
 
 # HAND-OFF
-# Each corner's timing view is written in a session of its own, because with both corners loaded
-# the fast view takes the slow corner's clock-to-output. The views' SDC has no input driving cell.
+# Each Liberty view is written in a session of its own, one mode at one corner, because with both
+# corners loaded the fast view takes the slow corner's clock-to-output. The views' SDC has no input
+# driving cell. RUN (make handoff RUN=022) names the run in the first line of each view and of the
+# arrival table. Sign-off compares the committed LEF with the one written here line by line, that
+# line too, and the Liberty views by their figures only.
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
+VIEW_RUN = $(if $(RUN),run $(RUN),a run without RUN)
 
-.PHONY: handoff
-handoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_final.sdc
-	mkdir -p $(HANDOFF_DIR)
-	grep -v '^set_driving_cell' $(RESULTS_DIR)/6_final.sdc > $(RESULTS_DIR)/6_views.sdc
-	for corner in slow fast; do \
-	    CORNERS=$$corner $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/views_$$corner.log \
-	        $(FLOW_DIR)/scripts/write_views.tcl > /dev/null || exit 1; \
-	    cp $(RESULTS_DIR)/$(DESIGN_NAME)_$$corner.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib; \
+.PHONY: handoff-views handoff
+handoff-views: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
+	rm -rf $(HANDOFF_DIR)/views $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	mkdir -p $(HANDOFF_DIR)/views
+	VIEW_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef VIEW_RUN="$(VIEW_RUN)" \
+	    $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/views_lef.log \
+	    $(FLOW_DIR)/scripts/write_views.tcl > /dev/null
+	for mode in func shift; do \
+	    grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/$$mode.sdc > $(RESULTS_DIR)/views_$$mode.sdc; \
+	    for corner in slow fast; do \
+	        case $$corner in slow) name=ss;; fast) name=ff;; esac; \
+	        CORNERS=$$corner VIEW_CORNER=$$name VIEW_MODE=$$mode VIEW_SDC=$(RESULTS_DIR)/views_$$mode.sdc \
+	        VIEW_LIB=$(HANDOFF_DIR)/views/$(DESIGN_NAME)_$${mode}_$$name.lib VIEW_RUN="$(VIEW_RUN)" \
+	            $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/views_$${mode}_$$corner.log \
+	            $(FLOW_DIR)/scripts/write_views.tcl > /dev/null || exit 1; \
+	    done; \
 	done
-	cp $(RESULTS_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/
+
+handoff: handoff-views $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
@@ -146,6 +159,38 @@ handoff: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v $(RESULTS_DIR)/6_fi
 	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/constraints/skew_schedule.txt $(HANDOFF_DIR)/
 	# The schedule's measured arrivals come from the clock-tree check, which must have run.
 	cp $(REPORTS_DIR)/clock_tree.rpt $(HANDOFF_DIR)/skew_schedule_arrivals.rpt
+	cp $(REPORTS_DIR)/clock_tree_arrivals.txt $(HANDOFF_DIR)/skew_schedule_arrivals.txt
+
+# VIEWS AS READ
+# The LEF on the kit's technology LEF, and each Liberty view timing the block as one cell of a top
+# under the hand-off SDC, against flat timing of the routed block. This is a look at the views,
+# not a check, so warnings are printed and nothing is judged.
+VIEWS_READ_DIR = $(REPORTS_DIR)/views_read
+READ_VIEWS_TIMING = VIEWS_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc VIEWS_MODE=$$mode VIEWS_CORNER=$$name \
+    VIEWS_LIBS="$$libraries" $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/read_views_timing.tcl
+
+.PHONY: views-read
+views-read:
+	mkdir -p $(VIEWS_READ_DIR)
+	VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(OPENROAD_EXE) -no_init -exit -threads 4 \
+	    -log $(LOG_DIR)/views_read_lef.log $(FLOW_DIR)/scripts/read_views_lef.tcl > /dev/null
+	grep -E "^VIEWS|WARNING" $(LOG_DIR)/views_read_lef.log
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        case $$corner in slow) name=ss; libraries="$(SLOW_LIB_FILES)";; fast) name=ff; libraries="$(FAST_LIB_FILES)";; esac; \
+	        stem=$(VIEWS_READ_DIR)/$${mode}_$$name; \
+	        VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SLACKS=$$stem.flat.tsv \
+	            $(READ_VIEWS_TIMING) > $$stem.flat.log 2>&1 || { tail $$stem.flat.log; exit 1; }; \
+	        VIEWS_LIB=$(HANDOFF_DIR)/views/$(DESIGN_NAME)_$${mode}_$$name.lib VIEWS_TOP=$$stem.top.v \
+	        VIEWS_SLACKS=$$stem.view.tsv VIEWS_FLAT_SLACKS=$$stem.flat.tsv \
+	            $(READ_VIEWS_TIMING) > $$stem.view.log 2>&1 || { tail $$stem.view.log; exit 1; }; \
+	        for run in flat view; do \
+	            echo "$$mode $$name $$run: $$(sed -n '/^VIEWS: reading/,/^VIEWS: read done/p' $$stem.$$run.log | grep -ci warning) warnings while reading"; \
+	            sed -n '/^VIEWS: reading/,/^VIEWS: read done/p' $$stem.$$run.log | grep -i warning; \
+	        done; \
+	        grep "^VIEWS " $$stem.view.log; \
+	    done; \
+	done
 
 # CLOCK TREE
 # Insertion delay, skew and the skew schedule of core_clk at SS on the routed database. The

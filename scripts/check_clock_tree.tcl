@@ -92,10 +92,8 @@ try {
     }
 
     # CONSTRAINTS
-    # The SDC is read in its functional mode with scan_en held at 0, whatever the flow exports.
-    # Any warning while it is read fails the check, because a pattern that matches nothing only warns.
-    unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-    set ::clock_tree_built 1
+    # Any warning while the SDC is read fails the check, because a pattern that matches nothing
+    # only warns.
     utl::teeStringBegin
     set sdc_failed [catch {read_sdc $::env(CLOCK_CHECK_SDC)} sdc_message]
     set sdc_log [utl::teeStringEnd]
@@ -259,6 +257,7 @@ try {
     # Offsets count from the mean arrival of the unscheduled flops. A group passes when its worst
     # member is within the tolerance, not only its mean.
     set format "%-16s %10s %8s %15s %19s  %-6s  %s"
+    set arrival_rows [list {group offset_ps tolerance_ps mean_arrival_ps worst_member worst_arrival_ps members}]
     set on_schedule 0
     record [format $format group offset_ps members mean_offset_ps worst_deviation_ps result worst_member]
     dict for {group entry} $groups {
@@ -267,6 +266,7 @@ try {
         if {![llength $grouped]} {
             incr failures
             record [format $format $group $offset 0 - - FAIL "$pattern matches no core_clk sink"]
+            lappend arrival_rows [list $group $offset [format %g $offset_tolerance] - - - 0]
             continue
         }
         set worst {}
@@ -288,7 +288,11 @@ try {
         }
         record [format $format $group $offset [llength $grouped] [format %.1f $measured] \
             [format %+.1f [lindex $worst 1]] [expr {$passed ? "PASS" : "FAIL"}] [lindex $worst 0]]
+        lappend arrival_rows [list $group $offset [format %g $offset_tolerance] [format %.1f $measured] [lindex $worst 0] \
+            [format %.1f [expr {[lindex $worst 1] + $offset}]] [llength $grouped]]
     }
+    set arrival_header [format "# core_clk arrivals at SS in ps from the mean of %d unscheduled flops (%.1f ps), %s" \
+        [llength $flops] $reference [expr {$spef ne "" ? "routed SPEF" : "parasitics estimated from placement"}]]
     lappend summary [format "%d of %d groups within %.0f ps of their offsets" $on_schedule [dict size $groups] $offset_tolerance]
 } on error {message} {
     incr failures
@@ -304,6 +308,33 @@ if {[info exists ::env(CLOCK_CHECK_REPORT)] && $::env(CLOCK_CHECK_REPORT) ne ""}
         close $report
     } message]} {
         puts "FAIL report: $message"
+        exit 1
+    }
+}
+
+# ARRIVAL TABLE
+# A short copy of the schedule table for the hand-off, beside the report. It is removed when the
+# check could not measure the groups, so that no stale table is handed off.
+if {[info exists ::env(CLOCK_CHECK_REPORT)] && $::env(CLOCK_CHECK_REPORT) ne ""} {
+    set table_path [file rootname $::env(CLOCK_CHECK_REPORT)]_arrivals.txt
+    set run [expr {[info exists ::env(RUN)] && $::env(RUN) ne "" ? "run $::env(RUN)" : "a run without RUN"}]
+    if {[catch {
+        file delete $table_path
+        if {[info exists arrival_header]} {
+            set table [open $table_path w]
+            puts $table "# Written by scripts/check_clock_tree.tcl in $run"
+            puts $table $arrival_header
+            set widths [lmap cell [lindex $arrival_rows 0] {string length $cell}]
+            foreach row $arrival_rows {
+                set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+            }
+            foreach row $arrival_rows {
+                puts $table [string trimright [join [lmap cell $row width $widths {format %-*s $width $cell}] "  "]]
+            }
+            close $table
+        }
+    } message]} {
+        puts "FAIL table: $message"
         exit 1
     }
 }

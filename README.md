@@ -113,9 +113,9 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 | `make reset-x` | four-state Icarus simulation of the synthesized netlist: no control output unknown after reset |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make route`, `make finish` | the flow through detailed routing, with the ECO step (`flow/scripts/eco.tcl`) at its start, and to GDS |
-| `make scan-shift` | shift through every chain of the final netlist, with a cut link and a bad chain list that must fail |
+| `make scan-shift` | trace every chain of the final netlist against `scan_chains.txt` for order, clock and polarity, then load, capture and unload it bit for bit; a cut link, a swapped pair, an added inverter, a wrong clock and two bad chain lists must fail |
 | `make own-checks` | floorplan, scan, cell-mix and clock-tree checks on the final database with their bad cases, the reset simulation and the scan shift |
-| `make handoff` | GDS, abstract LEF, a Liberty view for each corner (one session each, from the SDC without its input driving cell), netlist, SPEF, both SDCs and the skew schedule with its measured arrivals, in `build/handoff` |
+| `make handoff RUN=NNN` | GDS, abstract LEF, a Liberty view for each mode at SS and FF (one session each, from the mode's SDC without its input driving cell), netlist, SPEF, both SDCs, the skew schedule and the clock-tree check's table of its arrivals, in `build/handoff`; the LEF, the Liberty views and the table name the run in their first line. `make -f flow/Makefile views-read` reads the views back and compares their boundary slacks with flat timing |
 | `make signoff` | the whole flow, a full `signoff` run (8 jobs, figures recorded), the own checks and the hand-off views |
 | `make -f flow/Makefile pdn-trial` | the grid of `flow/scripts/pdn.tcl` rebuilt on the final database and one rail's static drop solved, with the last sign-off run's instance power; for comparing grids, not a sign-off figure |
 
