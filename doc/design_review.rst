@@ -115,3 +115,13 @@ found, its severity, the fix now in the specification, and the test or run that 
      - medium
      - a separate B-offset loop on low-level overlap pairs, the ratio loop on high-level pairs
      - model ``test_common_b_offset_goes_to_offset_b``; bench ``estimator`` (3-code B offset)
+   * - DR-21
+     - The hand-off SDC ``constraints/func.sdc`` kept the flow's pre-tree ``set_clock_latency -60`` on the table RAM clock pins behind a flow variable. OpenSTA keeps a pin latency on a propagated clock, so any reader but sign-off (whose timer drops pin latencies) timed the routed tables at -60 ps from the clock source: write setup -215 ps and read hold -131.8 ps at SS on run 021's database.
+     - high
+     - the latency and the free ``scan_en`` move to a flow-only hook; the hand-off SDCs hold only hand-off constraints
+     - run 021 (paths before and after on its routed database); run 022 (sign-off and hand-off views from the new SDC)
+   * - DR-22
+     - One spine drove all 16 table RAMs over 115 um. Its slew (51 ps) and routed wire (35.6 fF against 29.5 fF estimated) put the tables 10 ps later than the tree step intended, 2.1 ps inside the 20 ps tolerance.
+     - medium
+     - spines of at most eight RAMs, aimed 8 ps early and trimmed by each RAM's own buffer; the schedule timed on a wire model matched to run 021's routed tree
+     - run 021 (correlation), run 022 (clock-tree check on the routed SPEF)

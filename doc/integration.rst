@@ -2,82 +2,604 @@ Sogamoso-DFE integration notes
 ==============================
 
 The SoC carries four copies of ``sogamoso_dfe``, one for each receiver group. Each copy is a flat
-hard block with its own four clocks and resets. This note lists what the SoC must provide and
-what it can rely on. Port timing and register behaviour are in the interface document.
+hard block of 216.432 x 135.270 um in ASAP7, with its own four clocks and resets. Its signal pins
+are on M4 and M5 at the edges, and its supply pins are the M8 and M9 straps that cover the core.
+The block routes signals on M1 to M7 and keeps four north-south bands of M7 free for the SoC. This
+note lists what the SoC must provide and what it can rely on. Port behaviour and registers are in
+the Sogamoso-DFE interface note.
+
+Coordinates are in um from the lower-left corner of the block in R0, unless an orientation is
+named. Pin, band and strap positions were read from the placed database of run 021, whose flow is that
+of run 020. Its routed database has them in the same places, and none of the block's M7 wires or
+straps lies inside a band.
+
+Pins
+----
+
+.. list-table:: Signal pins in R0
+   :header-rows: 1
+
+   * - side
+     - faces
+     - pins, in order along the edge
+     - layer
+     - centres
+   * - west, upper half
+     - converter A
+     - ``adc_a_clk``, ``adc_a_rst_n``, ``adc_a_valid``, ``adc_a_frame``, ``adc_a_data[0]`` to ``[43]``, northwards
+     - M4
+     - y 96.684 to 101.196
+   * - west, lower half
+     - converter B
+     - ``adc_b_clk``, ``adc_b_rst_n``, ``adc_b_valid``, ``adc_b_frame``, ``adc_b_data[0]`` to ``[43]``, northwards
+     - M4
+     - y 52.812 to 57.324
+   * - east
+     - histogram engine
+     - ``hist_valid``, ``hist_data[0]`` to ``[63]``, northwards
+     - M4
+     - y 84.108 to 90.252
+   * - north, centre
+     - lidar PLL and core reset
+     - ``core_rst_n``, ``core_clk``
+     - M5
+     - x 102.252 and 107.148
+   * - north, east of centre
+     - register fabric
+     - ``cfg_clk``, ``cfg_rst_n``, ``cfg_req``, ``cfg_we``, ``cfg_ack``, ``cfg_addr``, ``cfg_wdata[27:0]``, ``cfg_rdata``, in placer order
+     - M5
+     - x 109.260 to 116.940
+   * - north-east corner
+     - register fabric
+     - ``cfg_wdata[31:28]``
+     - M5
+     - x 215.052 to 215.340
+   * - south, east of centre
+     - tester
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, in placer order
+     - M5
+     - x 109.260 to 112.428
+
+Each pin is 0.024 um wide, reaches 0.084 um into the block and lies 0.096 um from its neighbours.
+Pin centres are on the kit's tracks, M4 at y = 0.012 + 0.048 n and M5 at x = 0.012 + 0.048 n.
+The converter and histogram buses keep bit order, while the register and scan pins are in the
+order the placer chose, which the abstract LEF gives. No register has bits 31 to 28, so the block
+reads nothing from ``cfg_wdata[31:28]`` and the fabric can tie them.
 
 Clocks
 ------
 
-* ``core_clk`` comes from the lidar PLL at 1.125 GHz. Its insertion delay inside the block is at
-  most 350 ps at SS, so that the four receivers can be balanced against each other.
-* ``adc_a_clk`` and ``adc_b_clk`` are the converters' forwarded clocks. They come from the same PLL
-  but reach the block with unknown phase, so the block treats them as asynchronous.
-* ``cfg_clk`` is the control fabric's 125 MHz clock, asynchronous to the rest.
-* In scan shift all four pins are driven at 100 MHz.
+.. list-table:: Clocks
+   :header-rows: 1
 
-Bring-up
---------
+   * - clock
+     - source
+     - frequency
+   * - ``core_clk``
+     - lidar PLL
+     - 1.125 GHz
+   * - ``adc_a_clk``, ``adc_b_clk``
+     - forwarded by converter A and B from the same PLL, with unknown phase
+     - 1.125 GHz
+   * - ``cfg_clk``
+     - control fabric
+     - 125 MHz
 
-1. Hold all four resets low while the clocks start, then release ``cfg_rst_n`` and ``core_rst_n``.
-2. Reset both converters together and have both raise ``adc_x_valid`` on the same sample word.
-   ``STATUS.PAIRED`` then reads 1 and ``hist_valid`` rises within about 20 core cycles.
-3. Write ``COMMAND`` bit 0 to put every table on the ideal line, and wait for ``STATUS.INIT_BUSY``
-   to clear.
-4. Set ``ALIGN``, ``KNEE``, ``OVERLAP`` and the loop settings, then enable the estimator in ``CTRL``.
+The block treats the four clocks as asynchronous to each other. The insertion delay of
+``core_clk`` is at most 350 ps at SS, so that the four receivers can be balanced against each
+other.
 
-A reset of one converter alone, or a stopped converter clock, drops ``hist_valid`` until both
-converters are reset together again. A core reset alone keeps the pairing and the tables.
+.. list-table:: Insertion delay inside the block, routed, in ps (mean and latest)
+   :header-rows: 1
 
-Asynchronous inputs
+   * - clock
+     - SS
+     - FF
+   * - ``core_clk``
+     - 292.0 and 312.7 (run 020)
+     - to be measured in the release run
+   * - ``adc_a_clk``
+     - to be measured in the release run
+     - to be measured in the release run
+   * - ``adc_b_clk``
+     - to be measured in the release run
+     - to be measured in the release run
+   * - ``cfg_clk``
+     - to be measured in the release run
+     - to be measured in the release run
+
+The ``core_clk`` figures come from the clock-tree check on the routed SPEF, with late arrivals
+over all ``core_clk`` sinks, RAMs included. They include the SDC's driving cell (BUFx2) on the
+pin, which the SoC's driver replaces.
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin.
+The SDCs take this reference with ``at_mean_arrival`` from the sign-off tool, which names the
+register nearest the mean arrival at each corner as the reference pin. That mean is taken midway
+between early and late arrival and leaves the RAMs out, while the table gives late arrivals, so the
+reference lies a little earlier than the table's mean. The converter inputs in functional mode are
+the exception. They are timed at the pin against the forwarded clock as it arrives there.
+
+.. list-table:: Port budgets, in ns from the reference
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - functional
+     - scan shift
+   * - ``adc_x_valid``, ``adc_x_frame``, ``adc_x_data``
+     - ``adc_x_clk``
+     - input 0.080 to 0.400 after the clock at the pin
+     - input 0.080 to 0.400 after the mean arrival
+   * - ``hist_valid``, ``hist_data``
+     - ``core_clk``
+     - output delay 0 to 0.355
+     - output delay 0 to 0.355
+   * - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+     - ``cfg_clk``
+     - input 0 to 4.0
+     - input 0 to 4.0
+   * - ``cfg_ack``, ``cfg_rdata``
+     - ``cfg_clk``
+     - output delay 0 to 4.0
+     - output delay 0 to 4.0
+   * - ``scan_in[0]`` to ``[12]``, ``scan_out[0]`` to ``[12]``
+     - ``core_clk``
+     - 0 to 0.4
+     - 0 to 4.0
+   * - ``scan_in[13]``, ``scan_out[13]``
+     - ``adc_a_clk``
+     - 0 to 0.4
+     - 0 to 4.0
+   * - ``scan_in[14]``, ``scan_out[14]``
+     - ``adc_b_clk``
+     - 0 to 0.4
+     - 0 to 4.0
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``cfg_clk``
+     - 0 to 4.0
+     - 0 to 4.0
+   * - ``core_rst_n``, ``adc_a_rst_n``, ``adc_b_rst_n``, ``cfg_rst_n``
+     - its domain
+     - asynchronous
+     - input 0 to 4.0
+   * - ``scan_en``, ``scan_mode``
+     -
+     - held at 0
+     - held at 1
+
+The block meets these budgets when the registers at the SoC's end are clocked at the block's mean
+arrival. A register clocked earlier or later moves its share of the period by the difference.
+
+The four copies have the same layout and so the same insertion delay. To balance them, the SoC
+takes each copy's ``core_clk`` pin as a sink that already carries the block's mean insertion delay
+(292.0 ps at SS, run 020) and delivers its clock to the four pins with equal arrival. The
+histogram engine's capture registers are clocked at that mean arrival. The converter clocks need no
+balancing, because the converter inputs are timed at the pin, and the register port has 4 ns on
+either side. The Liberty views time all arcs from the clock pin and so include the block's tree,
+but the top's clock latency and skew figures count only the top's registers. The balance
+between copies therefore has to come from the figures above.
+
+Resets and bring-up
 -------------------
 
-The four reset ports need no timing against any clock. Each can be asserted at any time and is
-released inside the block through its own synchronizer. Note that a domain takes its reset only
-while its clock runs, because the synchronizer's output passes two plain flops. ``scan_mode`` and
-``scan_en`` are taken as static and must stay at 0 in functional use. In scan shift the reset
-synchronizers are bypassed, so the tester must drive each reset port as an input of its own clock,
-no later than 4 ns after the edge.
+Each clock domain has its own active-low reset port. A reset is asserted asynchronously and
+released through the domain's ``reset_sync``, two flops followed by two plain retiming flops. A
+domain therefore takes its reset only while its clock runs, and the reset reaches the domain within
+3 cycles of its clock. In functional mode the reset ports need no timing against any clock.
 
-Floorplan and pins
-------------------
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
 
-Converter pins are on the west edge (A in the upper half, B in the lower half), the histogram
-outputs on the east edge, the register port on the east half of the north edge, ``core_clk`` and
-``core_rst_n`` at the centre of the north edge and the scan ports on the east half of the south
-edge. A third of the M7 tracks are left free for the SoC's laser-trigger and timestamp buses in
-north-south bands of at most 30 um. The block's supply pins are on M8 and M9 straps.
+   * - reset
+     - effect
+     - afterwards
+   * - ``core_rst_n``
+     - Read side idle, pipelines and estimator cleared, registers at their reset values, ``hist_valid`` low. The tables, the snapshot RAMs, the pairing and the write sides are kept. A register request waits and is served after the reset, so a write in progress is done twice.
+     - ``hist_valid`` returns by itself once both write pointers advance. The registers must be written again (step 4 below), and the tables need no init.
+   * - ``adc_a_rst_n`` or ``adc_b_rst_n``
+     - That write side stops and re-arms. The pairing is lost, the core stops reading and ``hist_valid`` falls within six core cycles.
+     - ``hist_valid`` stays low until both converters are reset together (step 2 below).
+   * - ``cfg_rst_n``
+     - The ``cfg_clk`` side of the handshake returns to idle. The core finishes an access it has begun, and no ``cfg_ack`` is given for it. Requests made during the reset are ignored.
+     - The fabric waits at least 8 ``cfg_clk`` cycles after the release before its first request.
 
-Supply feed
------------
+After a converter reset is released, the converter must hold ``adc_x_valid`` low for at least 8
+cycles of its clock. The block's converter-side reset ends 4 to 5 cycles after the release,
+and the write side then waits for a low ``adc_x_valid``, so the first valid word after that is
+word 0. Both converters must raise valid on the same sample word after a joint reset, and once
+started each sends a valid word every cycle. A gap in valid, a stopped converter clock or a reset
+of one converter alone unpairs the streams, and only a joint converter reset pairs them again.
+
+We bring a copy up as follows:
+
+1. Hold all four resets low while the clocks start, then release ``cfg_rst_n`` and ``core_rst_n``.
+2. Release both converter resets. Because both were low together with the clocks running,
+   ``STATUS.PAIRED`` reads 1. Each converter keeps ``adc_x_valid`` low for at least 8 cycles and
+   both then raise it on the same sample word. ``hist_valid`` rises within about 20 core cycles.
+3. Write ``COMMAND`` bit 0 to put every table on the ideal line, and wait for ``STATUS.INIT_BUSY``
+   to clear. The table RAMs have no reset.
+4. Set ``ALIGN``, ``KNEE``, ``OVERLAP`` and the loop settings, then enable the estimator in ``CTRL``.
+
+Routing over the block
+----------------------
+
+Four north-south bands of M7 are kept free of the block's wiring and supply over the full height of
+the block, for the SoC's laser-trigger and timestamp buses. Together they hold a third of the
+core's M7 tracks (33.4% in run 020's floorplan check), and none lies over the table column
+(x 87.642 to 128.786).
+
+.. list-table:: M7 bands, y 0 to 135.270
+   :header-rows: 1
+
+   * - band
+     - x in R0 and MX
+     - x in MY and R180
+     - width
+     - M7 tracks
+   * - 1
+     - 14.784 to 32.256
+     - 14.832 to 32.304
+     - 17.472
+     - 273
+   * - 2
+     - 54.976 to 72.448
+     - 55.088 to 72.560
+     - 17.472
+     - 273
+   * - 3
+     - 143.872 to 161.344
+     - 143.984 to 161.456
+     - 17.472
+     - 273
+   * - 4
+     - 184.128 to 201.600
+     - 184.176 to 201.648
+     - 17.472
+     - 273
+
+Over the block the SoC may route on M7 inside the bands only, and only along them, since the
+block's wiring uses all layers up to M7 and its supply straps fill M8 and M9. Outside the
+bands M7 carries the block's signals and its M7 straps (0.544 um every 5.4 um, and a pair over
+each table). The M8 and M9 straps are 1.6 um wide with gaps of 1.1 um, which leaves no room for a
+wire at the wide-metal spacing of 1 um. A bus therefore crosses a copy straight through a band and
+cannot turn over it.
+
+The abstract LEF is written with its occupied layers bloated, so it obstructs all layers from M1 to
+M9 over the whole outline, the bands included. A router that reads only this LEF will not use the
+bands, and the four bands have to be opened in its M7 obstruction before the SoC routes over the
+block.
+
+Power
+-----
 
 The M9 supply straps run north-south and the M8 straps east-west. Both are 1.6 um wide, with one
-``VDD`` and one ``VSS`` strap in every 5.4 um. We ask the SoC to feed both rails from above, with
-one bump of each rail in every 43.2 by 43.2 um. The bump centres below are crossings of the rail's
-M9 and M8 straps. Coordinates are from the lower-left corner of the die, with the block in R0.
+``VDD`` and one ``VSS`` strap in every 5.4 um.
 
-.. list-table:: Bump centres
+.. list-table:: Supply straps in R0
+   :header-rows: 1
+
+   * - layer
+     - rail
+     - centres
+     - straps
+     - extent
+   * - M9
+     - ``VDD``
+     - x = 10.656 + 5.4 n, up to 210.456
+     - 38
+     - y 2.151 to 133.119
+   * - M9
+     - ``VSS``
+     - x = 7.956 + 5.4 n, up to 207.756
+     - 38
+     - y 2.151 to 133.119
+   * - M8
+     - ``VDD``
+     - y = 9.360 + 5.4 n, up to 128.160
+     - 23
+     - x 3.456 to 212.976
+   * - M8
+     - ``VSS``
+     - y = 6.660 + 5.4 n, up to 130.860
+     - 24
+     - x 3.456 to 212.976
+
+We ask the SoC to feed both rails from above, with one bump of each rail in every 43.2 by 43.2 um.
+The bump centres below are crossings of the rail's M9 and M8 straps.
+
+.. list-table:: Bump centres, 43.2 x 43.2 um pitch for each rail
    :header-rows: 1
 
    * - rail
-     - pitch (um)
-     - x (um)
-     - y (um)
+     - x in R0 and MX
+     - x in MY and R180
+     - y in R0 and MY
+     - y in MX and R180
      - bumps
    * - ``VDD``
-     - 43.2 x 43.2
      - 10.656, 53.856, 97.056, 140.256, 183.456
+     - 32.976, 76.176, 119.376, 162.576, 205.776
      - 9.360, 52.560, 95.760
+     - 39.510, 82.710, 125.910
      - 15
    * - ``VSS``
-     - 43.2 x 43.2
      - 29.556, 72.756, 115.956, 159.156, 202.356
+     - 14.076, 57.276, 100.476, 143.676, 186.876
      - 28.260, 71.460, 114.660
+     - 20.610, 63.810, 107.010
      - 15
 
 Each bump pad is taken as 16 um square. It lands on the three M9 straps of its rail under it, and
 so covers nine crossings of the rail's M9 and M8 straps, at the centre and 5.4 um away in x and y.
-The bumps of the west column and the south row of ``VDD`` overhang the grid and cover four or six
-crossings. These crossings are the sources of the sign-off drop analysis, whose limit is 3% of the
-supply on each rail. A pad that lands on fewer straps raises the drop: with one source at each bump
-centre, the grid trial of run 017 read 2.84% on ``VDD`` and 2.39% on ``VSS``, against 1.73% and
-1.54% with the pads.
+In R0 the bumps of the west column and the south row of ``VDD`` overhang the grid and cover four or
+six crossings. These crossings, 112 for ``VDD`` and 135 for ``VSS``, all on M9, are the sources of
+the sign-off drop analysis (``[power]`` in ``signoff/sogamoso_dfe.toml``). The limit is 3% of the
+0.7 V supply (21 mV) on each rail.
+
+At the sign-off workload the block draws 126.1 mW at TT and 0.7 V (run 020), or about 180 mA on
+each rail and 12 mA a bump on average. About 110 mA of the ``VDD`` current is drawn by the table
+column in the middle of the die (run 017). These are estimates, because the RAMs' power comes from
+their typical-only Liberty views plus the specification's 1.5 mW for each table and 5 mW for each
+snapshot RAM.
+
+.. list-table:: Worst static drop (estimates)
+   :header-rows: 1
+
+   * - sources
+     - ``VDD``
+     - ``VSS``
+     - from
+   * - nine crossings under each pad, routed block
+     - 1.733%
+     - 1.547%
+     - run 020, sign-off
+   * - nine crossings under each pad
+     - 12.1 mV (1.73%)
+     - 10.8 mV (1.54%)
+     - run 017, grid trial
+   * - one source at each bump centre
+     - 19.9 mV (2.84%)
+     - 16.7 mV (2.39%)
+     - run 017, grid trial
+
+The grid trials of run 017 rebuilt this grid on run 015's database. A pad that lands on fewer
+straps raises the drop. With a single landing at each bump centre the drop stays under 3%, but with
+little margin, so the sign-off figure holds only for pads that reach all their crossings.
+
+Orientation
+-----------
+
+The block may be placed in R0, MX, MY or R180. A mirror keeps each layer in its direction, so
+the M7 bands still run north-south and the M8 and M9 straps keep their directions. Under MX the
+snapshot RAMs stand in MX and R180. Their M4 supply pins still run east-west across the M5
+straps, which is the condition behind DR-12 of the design review, and the kit's RAM views allow
+both mirrors. The rotated orientations (R90, R270 and their mirrors) are not allowed, because
+they would turn the block's layers across their preferred directions.
+
+.. list-table:: Pin sides by orientation
+   :header-rows: 1
+
+   * - orientation
+     - converters
+     - histogram
+     - core clock and register port
+     - scan
+     - converter A
+   * - R0
+     - west
+     - east
+     - north
+     - south
+     - upper half
+   * - MY
+     - east
+     - west
+     - north
+     - south
+     - upper half
+   * - MX
+     - west
+     - east
+     - south
+     - north
+     - lower half
+   * - R180
+     - east
+     - west
+     - south
+     - north
+     - lower half
+
+A mirrored copy has its pins at 216.432 - x (MY) and 135.270 - y (MX), so in MX and R180 the
+converter and histogram buses run southwards from bit 0. A copy's pins lie on the kit's tracks when
+its lower-left corner is at a multiple of 0.048 um in x, plus 0.024 um in MY and R180, and at a
+multiple of 0.048 um in y, plus 0.018 um in MX and R180.
+
+MX leaves the M7 bands where they are. MY and R180 move each band 0.048 or 0.112 um east of its R0
+place (see the band table), so a bus that runs through copies of both kinds keeps to the overlap,
+which is at least 17.36 um wide. The supply straps alternate between ``VDD`` and ``VSS`` every
+2.7 um, so a mirrored copy has crossings of each rail at the mirrored bump centres, and its bumps
+must be placed there. The drop analysis was run in R0 and holds for these mirror images. If the
+SoC's bump array keeps its ``VSS`` bumps at (+18.9, +18.9) um from its ``VDD`` bumps for all
+copies, the ``VSS`` bumps of an MX, MY or R180 copy fall 5.4 um from the mirror image along the
+mirrored axis. They still land on ``VSS`` crossings, but that case has not been analysed.
+
+The abstract LEF has no SYMMETRY statement. A tool that takes the allowed orientations from it will
+offer R0 only, so MX, MY and R180 have to be set explicitly.
+
+Scan
+----
+
+All flops outside the reset synchronizers are scan flops (SDFH). They form 16 chains, each inside
+one clock domain and running from ``scan_in[n]`` to ``scan_out[n]``. Each scan port is buffered,
+and the SDFH output is QN, so each stage inverts. The chain order is in ``scan_chains.txt`` among
+the views. The lengths below were read from the chain list of run 021. They give the 16 chains of 90 to 581
+flops, 8,360 in all, that run 020 traced in the database.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain ``n``
+     - clock
+     - flops
+   * - 0
+     - ``core_clk``
+     - 579
+   * - 1
+     - ``core_clk``
+     - 580
+   * - 2
+     - ``core_clk``
+     - 579
+   * - 3
+     - ``core_clk``
+     - 580
+   * - 4
+     - ``core_clk``
+     - 578
+   * - 5
+     - ``core_clk``
+     - 581
+   * - 6
+     - ``core_clk``
+     - 579
+   * - 7
+     - ``core_clk``
+     - 580
+   * - 8
+     - ``core_clk``
+     - 579
+   * - 9
+     - ``core_clk``
+     - 580
+   * - 10
+     - ``core_clk``
+     - 579
+   * - 11
+     - ``core_clk``
+     - 580
+   * - 12
+     - ``core_clk``
+     - 580
+   * - 13
+     - ``adc_a_clk``
+     - 368
+   * - 14
+     - ``adc_b_clk``
+     - 368
+   * - 15
+     - ``cfg_clk``
+     - 90
+
+In shift all four clock pins are driven at 100 MHz, with the uncertainties of functional mode
+(27 ps setup, 8 ps hold). ``scan_mode`` and ``scan_en`` are held at 1 for the whole shift.
+``scan_mode`` bypasses the reset synchronizers, so each reset port drives its domain's retiming
+flops directly, and ``scan_en`` holds the clock gates open. The tester must therefore drive each
+reset port as an input of its clock, within the shift budget of the port budget table. That
+column is taken from ``constraints/shift.sdc`` and the shift entries of
+``signoff/sogamoso_dfe.toml``. The crossings between domains keep their functional bound of
+888 ps.
+
+Views
+-----
+
+``make handoff RUN=NNN`` writes the views below into ``build/handoff`` from the final database,
+with the Liberty views in its ``views`` folder. The LEF, the Liberty views and the arrival table
+name the run in their first line. Copies of them are not yet kept in the repository, and sign-off
+does not yet compare them with the views just written.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - file
+     - content
+     - corner
+     - mode
+   * - ``sogamoso_dfe.gds``
+     - layout
+     -
+     -
+   * - ``sogamoso_dfe.lef``
+     - abstract, occupied layers obstructed over the outline
+     -
+     -
+   * - ``views/sogamoso_dfe_func_ss.lib``
+     - timing model
+     - SS (0.63 V, 100 C)
+     - func
+   * - ``views/sogamoso_dfe_func_ff.lib``
+     - timing model
+     - FF (0.77 V, 0 C)
+     - func
+   * - ``views/sogamoso_dfe_shift_ss.lib``
+     - timing model
+     - SS (0.63 V, 100 C)
+     - shift
+   * - ``views/sogamoso_dfe_shift_ff.lib``
+     - timing model
+     - FF (0.77 V, 0 C)
+     - shift
+   * - ``sogamoso_dfe.v``
+     - routed netlist with the scan chains and the ECO cells
+     -
+     - both
+   * - ``sogamoso_dfe.spef``
+     - routed parasitics, from the kit's one set of RC rules
+     - all
+     - both
+   * - ``func.sdc``
+     - block constraints
+     - all
+     - func
+   * - ``shift.sdc``
+     - block constraints
+     - all
+     - shift
+   * - ``skew_schedule.txt``
+     - ``core_clk`` skew schedule
+     -
+     - func
+   * - ``skew_schedule_arrivals.txt``
+     - measured arrival of each schedule group, from the clock-tree check on the routed SPEF
+     - SS
+     - func
+   * - ``skew_schedule_arrivals.rpt``
+     - the clock-tree check's full report
+     - SS
+     - func
+   * - ``scan_chains.txt``
+     - chain order
+     -
+     - shift
+
+Each Liberty view is written in a separate session from its mode's SDC without the input driving
+cell, because ``write_timing_model`` would add that cell's delay to each arc from the clock pin.
+A comment at the head of each view gives its mode and corner and the mean register arrival of each
+clock, from which the port budgets count. Arcs from the clock pins include the block's tree. Run
+019's functional views time ``hist_data[0]`` at 385 ps from ``core_clk`` at SS and 226 ps at FF.
+Both SDCs source the sign-off tool's clock-arrival procedures for ``at_mean_arrival``, so they load
+only where that tool is installed.
+
+Not checked
+-----------
+
+- The insertion delays marked in the clock table have not been measured by any run.
+- No run has written the shift-mode Liberty views yet. Run 020 wrote the functional views only,
+  named ``sogamoso_dfe_slow.lib`` and ``sogamoso_dfe_fast.lib``.
+- The abstract LEF obstructs M7 over the bands and has no SYMMETRY statement (see Routing over the
+  block and Orientation).
+- The drop was analysed in R0 with the bump centres listed above. The single-source case is a grid
+  trial, not a sign-off figure, and a mirrored copy fed from a common bump array has not been
+  analysed.
+- Capture cycles in scan mode (``scan_mode`` at 1, ``scan_en`` at 0) are timed in neither mode, and
+  no ATPG patterns or fault coverage figure exist for the chains.
+- In run 020 the scan shift simulation ran all four clocks in phase and accepted either polarity
+  of a chain. The floorplan check traced each chain within one clock domain in the database.
+- LVS traces metal to cell pins only, because the kit has no LVS deck.
+- The top is timed through the Liberty views, so its slack leaves out the paths inside the block,
+  and the views are not compared with the block's flat timing there.
+
+Figures that rest on the RAMs' typical-only Liberty views are estimates. These are the power and
+the rail currents, the static drop, the slack of RAM paths (the worst hold, +2.4 ps at FF into
+the ping RAM's write data in run 020, is one), the table RAMs' clock arrivals, and the RAM arcs
+inside the Liberty views.

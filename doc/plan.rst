@@ -588,15 +588,23 @@ We build the tree as follows:
   net, and the tree starts about 50 ps earlier than when the pin drives the wire to the die centre.
 - The register tree is built by the tree builder from BUFx12f, with clock wires estimated on M5.
 - The RAM clock pins are left out of the tree builder, because it would put the RAMs on a tree of
-  their own. Each RAM group gets a spine instead: a root buffer at the group's centre drives one
-  BUFx4f by each RAM's clock pin. The root is fed from the tap of the register tree, and given the
-  size, that brings the group's mean arrival closest to its offset. The register tree then carries
-  one extra load a group.
-- A clock gate whose registers all belong to one group is given the delay that centres them on
-  the group's offset: a buffer ahead of its clock pin or none, and ICGx1 or ICGx2. The tree's
-  taps lie a buffer stage apart in arrival, which is too coarse for a gate.
+  their own. Each RAM group gets spines instead, one for every eight RAMs or fewer, nearest in y,
+  so the tables have two (A lanes and B lanes). A spine's root buffer sits at its RAMs' centre and
+  drives one buffer by each RAM's clock pin. The root is fed from the tap of the register tree,
+  and given the size, that brings its RAMs 8 ps before the group's offset. Each RAM's own buffer
+  then takes the size and threshold voltage that brings it onto the offset. One spine over all 16
+  tables had a 51 ps slew, and the tables landed 10 ps late on the routed tree (run 021).
+- The schedule step times clock wires at 0.14 fF/um, which matched the routed arrivals of the
+  unscheduled flops within 2 ps in run 021, where M5's 0.17 fF/um put them 14 ps late. The
+  reference is measured again after every spine move.
+- A clock gate whose registers all belong to one group first has its leaf buffers balanced, each
+  downsized (or given RVT) until its registers meet the latest leaf under the gate, on M5's wire
+  model. The gate is then given the delay that centres its registers on the group's offset: a
+  buffer ahead of its clock pin or none, and ICGx2 or ICGx3 in RVT or LVT. The tree's taps lie a
+  buffer stage apart in arrival, which is too coarse for a gate.
 - Timing is repaired after the tree with the SDC read again, so that port budgets count from the
-  tree's mean arrival and the RAMs lose the latency that modelled the schedule before the tree.
+  tree's mean arrival. Before the tree, the flow alone gives the table RAMs a clock latency of
+  -60 ps (``flow/scripts/flow_constraints.tcl``), and the hand-off SDC carries none.
 
 Scan and clock gating
 ---------------------

@@ -217,6 +217,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,650
      - 020-make-signoff-pass.rst
+   * - 021
+     - d9dec1a
+     - ``make signoff`` on a new machine: SIGNOFF PASS with the outline goal; tables' clock traced
+     - +0.0073
+     - 0.0
+     - +0.0024
+     - 0
+     - 0
+     - 10,650
+     - 021-new-machine-baseline.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
