@@ -192,6 +192,21 @@ views-read:
 	    done; \
 	done
 
+# CLOCK ARRIVALS
+# Each clock's earliest, mean and latest register arrival at SS and FF, one corner a session, for
+# the integration notes.
+.PHONY: clock-arrivals
+clock-arrivals: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
+	for corner in slow fast; do \
+	    case $$corner in slow) name=ss; libraries="$(SLOW_LIB_FILES)";; fast) name=ff; libraries="$(FAST_LIB_FILES)";; esac; \
+	    ARRIVALS_DATABASE=$(RESULTS_DIR)/6_final.odb ARRIVALS_SPEF=$(RESULTS_DIR)/6_final.spef \
+	    ARRIVALS_SDC=$(PROJECT_DIR)/constraints/func.sdc ARRIVALS_LIBS="$$libraries" ARRIVALS_CORNER=$$name \
+	    ARRIVALS_REPORT=$(REPORTS_DIR)/clock_arrivals_$$name.txt \
+	        $(OPENROAD_EXE) -no_init -exit -threads 4 -log $(LOG_DIR)/clock_arrivals_$$name.log \
+	        $(PROJECT_DIR)/scripts/report_clock_arrivals.tcl > /dev/null || { grep FAIL $(LOG_DIR)/clock_arrivals_$$name.log; exit 1; }; \
+	    cat $(REPORTS_DIR)/clock_arrivals_$$name.txt; \
+	done
+
 # CLOCK TREE
 # Insertion delay, skew and the skew schedule of core_clk at SS on the routed database. The
 # shifted schedule of tests/cases must fail the table RAMs on the same database.

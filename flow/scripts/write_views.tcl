@@ -14,9 +14,47 @@ proc write_view {path header source} {
 set target "make -f flow/Makefile handoff-views"
 
 # ABSTRACT
+# The abstract obstructs each occupied layer over the whole outline. M7 is cut open at the bands
+# kept for the SoC's buses, which hold no shape of the block, or no router would use them. The
+# block may be mirrored in x and y.
 if {[info exists ::env(VIEW_LEF)]} {
     read_db $::env(RESULTS_DIR)/6_final.odb
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF).tmp
+
+    set block [ord::get_db_block]
+    set microns [expr {double([$block getDbUnitsPerMicron])}]
+    set bands {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
+            lappend bands [list [expr {[$box xMin] / $microns}] [expr {[$box xMax] / $microns}]]
+        }
+    }
+    if {![llength $bands]} {
+        utl::error FLW 952 "No M7 band found in the database."
+    }
+    set die [$block getDieArea]
+    set height [format %.3f [expr {[$die yMax] / $microns}]]
+    set rects {}
+    set x 0.0
+    foreach band [lsort -real -index 0 $bands] {
+        lappend rects [format "     RECT  %.3f 0 %.3f %s ;" $x [lindex $band 0] $height]
+        set x [lindex $band 1]
+    }
+    lappend rects [format "     RECT  %.3f 0 %.3f %s ;" $x [expr {[$die xMax] / $microns}] $height]
+
+    set file [open $::env(VIEW_LEF).tmp r]
+    set text [read $file]
+    close $file
+    set obstruction_m7 "    LAYER M7 ;\n     RECT  0 0 [expr {[$die xMax] / $microns}] [expr {[$die yMax] / $microns}] ;\n"
+    if {[string first $obstruction_m7 $text] < 0 || [string first "  CLASS BLOCK ;\n" $text] < 0} {
+        utl::error FLW 953 "The abstract has no whole-outline M7 obstruction or no CLASS BLOCK line."
+    }
+    set text [string map [list $obstruction_m7 "    LAYER M7 ;\n[join $rects \n]\n" \
+        "  CLASS BLOCK ;\n" "  CLASS BLOCK ;\n  SYMMETRY X Y ;\n"] $text]
+    set file [open $::env(VIEW_LEF).tmp w]
+    puts -nonewline $file $text
+    close $file
     write_view $::env(VIEW_LEF) [list "# Written by $target in $::env(VIEW_RUN)"] $::env(VIEW_LEF).tmp
     exit
 }
