@@ -96,20 +96,21 @@ other.
      - SS
      - FF
    * - ``core_clk``
-     - 292.0 and 312.7 (run 020)
-     - to be measured in the release run
+     - 300.4 and 320.1
+     - 181.7 and 197.0
    * - ``adc_a_clk``
-     - to be measured in the release run
-     - to be measured in the release run
+     - 140.1 and 151.3
+     - 81.2 and 93.3
    * - ``adc_b_clk``
-     - to be measured in the release run
-     - to be measured in the release run
+     - 143.1 and 152.3
+     - 86.1 and 97.0
    * - ``cfg_clk``
-     - to be measured in the release run
-     - to be measured in the release run
+     - 74.1 and 75.4
+     - 41.9 and 43.3
 
-The ``core_clk`` figures come from the clock-tree check on the routed SPEF, with late arrivals
-over all ``core_clk`` sinks, RAMs included. They include the SDC's driving cell (BUFx2) on the
+The figures are from run 022 (``make -f flow/Makefile clock-arrivals``, routed SPEF, late
+arrivals with the SDC's derates, over every register and RAM clock pin of the clock). The
+release run will give them again. They include the SDC's driving cell (BUFx2) on the
 pin, which the SoC's driver replaces.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin.
@@ -172,7 +173,7 @@ arrival. A register clocked earlier or later moves its share of the period by th
 
 The four copies have the same layout and so the same insertion delay. To balance them, the SoC
 takes each copy's ``core_clk`` pin as a sink that already carries the block's mean insertion delay
-(292.0 ps at SS, run 020) and delivers its clock to the four pins with equal arrival. The
+(300.4 ps at SS, run 022) and delivers its clock to the four pins with equal arrival. The
 histogram engine's capture registers are clocked at that mean arrival. The converter clocks need no
 balancing, because the converter inputs are timed at the pin, and the register port has 4 ns on
 either side. The Liberty views time all arcs from the clock pin and so include the block's tree,
@@ -264,10 +265,9 @@ each table). The M8 and M9 straps are 1.6 um wide with gaps of 1.1 um, which lea
 wire at the wide-metal spacing of 1 um. A bus therefore crosses a copy straight through a band and
 cannot turn over it.
 
-The abstract LEF is written with its occupied layers bloated, so it obstructs all layers from M1 to
-M9 over the whole outline, the bands included. A router that reads only this LEF will not use the
-bands, and the four bands have to be opened in its M7 obstruction before the SoC routes over the
-block.
+The abstract LEF is written with its occupied layers bloated, so it obstructs every layer from M1
+to M9 over the whole outline, except the four bands on M7, which ``make handoff`` cuts out of the
+M7 obstruction. The abstract of run 022 was written before that change and still covers the bands.
 
 Power
 -----
@@ -336,7 +336,7 @@ six crossings. These crossings, 112 for ``VDD`` and 135 for ``VSS``, all on M9, 
 the sign-off drop analysis (``[power]`` in ``signoff/sogamoso_dfe.toml``). The limit is 3% of the
 0.7 V supply (21 mV) on each rail.
 
-At the sign-off workload the block draws 126.1 mW at TT and 0.7 V (run 020), or about 180 mA on
+At the sign-off workload the block draws 125.9 mW at TT and 0.7 V (run 022), or about 180 mA on
 each rail and 12 mA a bump on average. About 110 mA of the ``VDD`` current is drawn by the table
 column in the middle of the die (run 017). These are estimates, because the RAMs' power comes from
 their typical-only Liberty views plus the specification's 1.5 mW for each table and 5 mW for each
@@ -352,7 +352,7 @@ snapshot RAM.
    * - nine crossings under each pad, routed block
      - 1.733%
      - 1.547%
-     - run 020, sign-off
+     - run 022, sign-off
    * - nine crossings under each pad
      - 12.1 mV (1.73%)
      - 10.8 mV (1.54%)
@@ -424,8 +424,8 @@ SoC's bump array keeps its ``VSS`` bumps at (+18.9, +18.9) um from its ``VDD`` b
 copies, the ``VSS`` bumps of an MX, MY or R180 copy fall 5.4 um from the mirror image along the
 mirrored axis. They still land on ``VSS`` crossings, but that case has not been analysed.
 
-The abstract LEF has no SYMMETRY statement. A tool that takes the allowed orientations from it will
-offer R0 only, so MX, MY and R180 have to be set explicitly.
+The abstract LEF carries ``SYMMETRY X Y``, so a tool that takes the allowed orientations from it
+offers R0, MX, MY and R180. Run 022's abstract was written before that line was added.
 
 Scan
 ----
@@ -520,7 +520,7 @@ does not yet compare them with the views just written.
      -
      -
    * - ``sogamoso_dfe.lef``
-     - abstract, occupied layers obstructed over the outline
+     - abstract, occupied layers obstructed over the outline, M7 open at the bands
      -
      -
    * - ``views/sogamoso_dfe_func_ss.lib``
@@ -583,23 +583,21 @@ only where that tool is installed.
 Not checked
 -----------
 
-- The insertion delays marked in the clock table have not been measured by any run.
-- No run has written the shift-mode Liberty views yet. Run 020 wrote the functional views only,
-  named ``sogamoso_dfe_slow.lib`` and ``sogamoso_dfe_fast.lib``.
-- The abstract LEF obstructs M7 over the bands and has no SYMMETRY statement (see Routing over the
-  block and Orientation).
+- Run 022 wrote the functional and shift Liberty views, and its abstract LEF still obstructed M7
+  over the bands without a SYMMETRY statement. The LEF written now cuts M7 open at the bands and
+  allows X and Y symmetry; no full run has written it yet.
 - The drop was analysed in R0 with the bump centres listed above. The single-source case is a grid
   trial, not a sign-off figure, and a mirrored copy fed from a common bump array has not been
   analysed.
 - Capture cycles in scan mode (``scan_mode`` at 1, ``scan_en`` at 0) are timed in neither mode, and
   no ATPG patterns or fault coverage figure exist for the chains.
-- In run 020 the scan shift simulation ran all four clocks in phase and accepted either polarity
-  of a chain. The floorplan check traced each chain within one clock domain in the database.
+- The scan shift simulation runs all four clocks in phase. It traces each chain's order, clock and
+  polarity in the netlist and compares every bit (run 022).
 - LVS traces metal to cell pins only, because the kit has no LVS deck.
 - The top is timed through the Liberty views, so its slack leaves out the paths inside the block,
   and the views are not compared with the block's flat timing there.
 
 Figures that rest on the RAMs' typical-only Liberty views are estimates. These are the power and
 the rail currents, the static drop, the slack of RAM paths (the worst hold, +2.4 ps at FF into
-the ping RAM's write data in run 020, is one), the table RAMs' clock arrivals, and the RAM arcs
+the ping RAM's write data in run 020, was one), the table RAMs' clock arrivals, and the RAM arcs
 inside the Liberty views.

@@ -227,6 +227,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,650
      - 021-new-machine-baseline.rst
+   * - 022
+     - b90ef86
+     - ``make signoff``: SIGNOFF PASS, schedule within 12 ps; ``make bench`` misses listed
+     - +0.0016
+     - 0.0
+     - +0.0047
+     - 0
+     - 0
+     - 10,645
+     - 022-schedule-on-target.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -1,17 +1,17 @@
 name,figure,value
 sogamoso_dfe,bench_latency_cycles,16.94
 sogamoso_dfe,bench_output_gsps,4.5045
-sogamoso_dfe,cell_area_um2,10649.6
+sogamoso_dfe,cell_area_um2,10645
 sogamoso_dfe,core_area_um2,27436.6
 sogamoso_dfe,die_area_um2,29276.8
 sogamoso_dfe,die_aspect,1.6
 sogamoso_dfe,excepted_endpoints,764
 sogamoso_dfe,exceptions,22
-sogamoso_dfe,hold_slack_ns,0.002403
+sogamoso_dfe,hold_slack_ns,0.00466
 sogamoso_dfe,max_delays_ns,0.888
 sogamoso_dfe,period_ns,0.888
-sogamoso_dfe,power_mw,126.073
-sogamoso_dfe,setup_slack_ns,0.007292
+sogamoso_dfe,power_mw,125.858
+sogamoso_dfe,setup_slack_ns,0.001602
 sogamoso_dfe,synth_cells,81528
 sogamoso_dfe,timed_endpoints,35268
-sogamoso_dfe,wire_length_um,392005
+sogamoso_dfe,wire_length_um,392113

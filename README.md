@@ -8,73 +8,90 @@ A background sign-error LMS estimator keeps the 16 tables, 16 skew coefficients,
 B's offset up to date from live returns. The block is one flat level, `sogamoso_dfe`, in ASAP7 at
 1.125 GHz, with 16 table RAMs and two snapshot RAMs.
 
-![Routed block, run 019](runs/019-final.png)
+![Routed block, run 022](runs/022-final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: SIGNOFF PASS.** Run 020 rebuilt the block from a clean checkout of commit 4c536ee with
-`make signoff` (flow to GDS, a full `signoff` run in both modes at SS, TT and FF, the own checks
-and the hand-off views). It gave `SIGNOFF PASS sogamoso_dfe: 27 passed`, with the lock check not
-applicable in the clone and passing in this checkout, and every own check passed. Its database
-and figures equal those of run 019, the first `make signoff` run (commit 1c6bb39).
+**Status: `signoff` gives SIGNOFF PASS, but the block is not signed off.** Run 022 rebuilt the
+block from a clean checkout of commit b90ef86 with `make signoff` (flow to GDS, a full `signoff`
+run in both modes at SS, TT and FF, the own checks and the hand-off views). `signoff` gave
+`SIGNOFF PASS sogamoso_dfe: 27 passed`, and every own check passed except `make bench`, whose two
+failing runs are the listed misses of signoff/pending: B's skew loop does not converge on live
+returns, and the register handshake fails with a core clock slower than about 28 ns.
 
 ## RTL freeze
 
 The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. Each run that reached GDS
-(runs 015, 019 and 020) has a die of 216.432 x 135.270 um (aspect 1.600) with the core at (3.456, 2.160) to
-(212.976, 133.110), 209.520 x 130.950 um. Later RTL changes go in as ECOs.
+(runs 015 and 019 to 022) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
+locked outline goal) with the core at (3.456, 2.160) to (212.976, 133.110), 209.520 x 130.950 um.
+Later RTL changes go in as ECOs.
 
 ## Targets
 
-Figures come from run 020, `make signoff` on a clean clone of commit 4c536ee with `signoff` 1.6d
-(`-j 8 --record`, runs/signoff.csv). The RTL is that of a11abf6.
+Figures come from run 022, `make signoff RUN=022` on a clean clone of commit b90ef86 with
+`signoff` 1.6d (`-j 8 --record`, runs/signoff.csv), unless the last column names another run.
+The RTL is that of a11abf6.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | throughput | at least 4.5 GS/s | 4.5045 GS/s | bench `workload`, `signoff` bench check |
 | latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | bench `workload` |
-| setup, func | met at SS and FF | +7.3 ps at SS, +277 ps at FF | `signoff` slack |
-| hold, func | met at SS and FF | +12.3 ps at SS, +2.4 ps at FF | same |
-| setup, shift | met at SS and FF | +410 ps at SS | same |
-| hold and removal, shift | met at SS and FF | hold +12.3 ps at SS, +2.4 ps at FF; removal +80.4 ps at SS, +30.5 ps at FF | same |
+| setup, func | met at SS and FF | +1.6 ps at SS, +275 ps at FF | `signoff` slack |
+| hold, func | met at SS and FF | +7.6 ps at SS, +4.7 ps at FF | same |
+| setup, shift | met at SS and FF | +394 ps at SS, +644 ps at FF | same |
+| hold and removal, shift | met at SS and FF | hold +7.6 ps at SS, +4.7 ps at FF; removal +76.6 ps at SS, +27.9 ps at FF | same |
 | slew, capacitance | Liberty and SDC limits | none over | `signoff` electrical |
-| hold buffers | under 10% of standard-cell area | 1,363 buffers, 0.93% of 10,650 um2 (`scripts/check_cells.py`) | run 020, final |
-| SLVT share | at most 25% of cells | 15.7% of 79,304 cells | same |
-| `core_clk` insertion delay | at most 350 ps | 312.7 ps latest, 292.0 ps mean (`scripts/check_clock_tree.tcl`, routed SPEF at SS) | run 020, final |
-| skew outside the schedule | at most 80 ps | 41.8 ps | same |
-| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | tables +17.9 ps worst, snapshot +0.7, gain ratio +11.7, LMS counters +17.4, pending updates -12.4 | same |
+| hold buffers | under 10% of standard-cell area | 1,417 buffers, 0.97% of 10,645 um2 (`scripts/check_cells.py`) | final database |
+| SLVT share | at most 25% of cells | 15.6% of 79,338 cells | same |
+| `core_clk` insertion delay | at most 350 ps | 320.1 ps latest, 300.5 ps mean (`scripts/check_clock_tree.tcl`, routed SPEF at SS) | final database |
+| skew outside the schedule | at most 80 ps | 47.7 ps | same |
+| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | worst member and mean: tables +7.4 (mean -55.9), snapshot +3.7, gain ratio +9.9, LMS counters +7.0 (mean -0.3), pending updates -10.1 | same |
 | static IR drop | 3% per rail | 1.73% VDD (12.1 mV), 1.55% VSS; estimate, RAM power from Liberty and the specification's figures | `signoff` ir |
-| DRC, LVS, antennas | clean | clean (LVS traces metal to cell pins, the kit has no LVS deck) | `signoff` drc, lvs |
-| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | run 020 |
-| utilization at floorplan | 52% | 51.97% | run 020 |
-| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | run 020 final (`scripts/check_floorplan.py`) |
-| scan chains | 16 chains, one domain each | 16 chains of 90 to 581 flops, all 8,360 scan flops; every chain shifts on the final netlist (`tests/scan_shift`) | run 020 |
+| DRC, LVS | clean | clean (LVS traces metal to cell pins, the kit has no LVS deck) | `signoff` drc, lvs |
+| antennas | clean | not checked: `signoff` reports the check as not applicable, because the kit's LEFs carry no antenna rules | `signoff` antenna |
+| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | `signoff` goals |
+| outline at RTL freeze | 28,980 to 29,570 um2 | 29,277 um2 | `signoff` goals; lock passes in this checkout (run 021) |
+| utilization at floorplan | 52% | 51.97% | `scripts/check_floorplan.py` |
+| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | same, final database |
+| scan chains | 16 chains, one domain each | 16 chains of 90 to 581 flops, all 8,360 scan flops; every chain traced for order, clock and polarity and shifted bit for bit on the final netlist (`tests/scan_shift`) | final netlist |
 | cells | about 50,000 planned | 81,528 synthesized (`DIFF_TAPS` = 5) | run 001, `signoff` size |
-| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff` mutants |
-| bench coverage | 90% of lines and branches | 98.3% of lines, 93.9% of branches | `signoff` coverage |
+| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff` mutants |
+| bench coverage | 90% of lines and branches | 98.8% of lines, 94.6% of branches | `signoff` coverage |
+| function on live returns | every coefficient tracked | B's skew coefficient does not move (listed miss) | `make bench`, `test=skew_live` |
 
 ## Open
 
-- The table RAMs' worst arrival is 2.1 ps and the LMS counters' 2.6 ps inside the schedule's
-  20 ps, on the placement of runs 019 and 020. The LMS counters missed by 3.6 ps in run 015
-  with the same tree step. Run 018 found why (a reference measured before the RAM spines, a wire model heavier
-  than the routed one, and 26 ps between near and far leaves under each gate) and tried a fix
-  that has not been routed.
+These stand in signoff/pending:
+
+- `bench_skew_live`: with B sub-ADC 5 lagging by 0.1 sample under the workload's returns, its
+  skew coefficient stays between 0 and 16 over 80 us and ends at 8, against an expected 956. The
+  skew correction rounds its product down, and on B's small codes that one-LSB bias outweighs the
+  lag in the sign statistic. The reference model converges with round-to-nearest, which would be
+  an ECO to `skew_corr`.
+- `register_port_slow_core`: the handshake holds up to a core clock of about 28 ns against
+  `cfg_clk` at 8 ns. At 30 ns a read made right after a configuration reset that cut a write
+  returns the cut write's data.
+
+Other open items:
+
 - The drop analysis adds the specification's 1.5 mW a table RAM and 5 mW a snapshot RAM on top
   of their Liberty power (3.2 mW each), so it takes 4.7 and 8.2 mW, not the specification's
   figures. This makes the IR figure pessimistic, and it is left so. The figure also rests on
   the SoC's bump pads landing on nine strap crossings each (doc/integration.rst); with one
   source a bump the grid trial read 2.84%.
+- The worst setup path, a sign counter of converter B, has 1.6 ps left at SS (run 022).
+- The hand-off views are not yet committed or compared by `signoff`'s rebuilt check, and the
+  abstract LEF that cuts M7 open at the bands was written after run 022.
 - The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
   padded or cut; run 001 has the counts.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 20 minutes 39 seconds on a clean clone of commit 4c536ee with an empty HOME, against
-  the 20 aimed at, with `make signoff` running beside it. CI's placement leaves out
-  `repair_design`, which took 10 minutes.
+- CI took 11 minutes 40 seconds on a clean clone of commit b90ef86 with an empty HOME, with
+  `make signoff` running beside it. CI's placement leaves out `repair_design`, which took 10
+  minutes.
 
 ## Known weaknesses
 
@@ -83,19 +100,19 @@ Figures come from run 020, `make signoff` on a clean clone of commit 4c536ee wit
 - A known skew settles about 10% below its value, because the rule holds the mean of the eight
   coefficients at 0 (model `test_dr2_known_skew_settles`).
 - While `OFFSET_B` converges, the gain ratio dips by about 0.1% (model, 2-code B offset).
-- On live returns B's skew statistic is weak at 1/16 of A's amplitude; B's skew loop is tested
-  on a noiseless ramp only.
+- On the same live returns A's skew statistic is weak too: A's check passes on dense, wide
+  pulses (bench `estimator`), and the model leaves A sub-ADC 5 with a 0.05-sample lag within a
+  step of 0 on the workload's pulses.
 - The mapper in synthesis relaxes paths up to the slowest one, so the table write path moves by
   about 40 ps from one synthesis to the next.
-- One of the 30 mutants over all modules and two of the 20 in control logic survive. The pong
-  RAM's clock inverted and a lane's `host_stage` left out of reset are equivalent at the ports.
-  `reg_port` taking a request while `done` is still high differs only with a core clock slower
-  than about 5.3 ns.
+- One of the 30 mutants over all modules and one of the 20 in control logic survive: the pong
+  RAM's clock inverted and a lane's `host_stage` left out of reset. tb/notes.rst gives the
+  argument that both are equivalent at the ports.
 - The bench's tied-count and MIN_HITS patterns were placed with the mutants in mind, and MIN_HITS
   is tested at 0 and 1 only.
-- The scan shift simulation runs all clocks in phase and accepts either polarity of a chain, so a
-  link between domains or a swapped pair of flops would pass it. `check_floorplan.py` traces the
-  chains and their clock domains in the database.
+- The scan shift simulation runs all clocks in phase. A link between clock domains is caught by
+  the chain trace's clock comparison only. 330 of the 8,360 captured bits are unknown in
+  simulation and are checked as unknown.
 - The insertion delay includes the SDC's driving cell on the `core_clk` pin.
 
 ## Use
