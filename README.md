@@ -89,7 +89,8 @@ Other open items:
   padded or cut; run 001 has the counts.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 11 minutes 40 seconds on a clean clone of commit b90ef86 with an empty HOME, with
+- CI took 11 minutes 14 seconds on a clean clone of commit 855880f with an empty HOME, and 11
+  minutes 40 seconds on b90ef86 with
   `make signoff` running beside it. CI's placement leaves out `repair_design`, which took 10
   minutes.
 
