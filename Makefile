@@ -68,13 +68,15 @@ own-checks:
 	    echo "== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; \
 	done; exit $$failed
 
-# Eight sign-off jobs take about an hour on the routed block.
+# Eight sign-off jobs take about an hour on the routed block. The views come first, because
+# sign-off compares them with the committed ones.
 signoff:
 	$(FLOW) finish
+	$(FLOW) handoff-views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(FLOW) handoff || status=1; \
+	$(FLOW) handoff-files || status=1; \
 	exit $$status
 
 clean:

@@ -127,13 +127,16 @@ check-final-bad: $(RESULTS_DIR)/6_final.odb
 # HAND-OFF
 # Each Liberty view is written in a session of its own, one mode at one corner, because with both
 # corners loaded the fast view takes the slow corner's clock-to-output. The views' SDC has no input
-# driving cell. RUN (make handoff RUN=022) names the run in the first line of each view and of the
-# arrival table. Sign-off compares the committed LEF with the one written here line by line, that
-# line too, and the Liberty views by their figures only.
+# driving cell.
+# The views committed in views/ were written from the database of VIEWS_RUN, and their first line
+# says so. Sign-off compares them with the ones written here, the LEF line by line and the Liberty
+# views by their figures, so a run that rebuilds the same database passes. After a change that
+# moves them, set VIEWS_RUN to the new run and copy them in with views-record.
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
-VIEW_RUN = $(if $(RUN),run $(RUN),a run without RUN)
+VIEWS_RUN = 022
+VIEW_RUN = run $(VIEWS_RUN)'s database
 
-.PHONY: handoff-views handoff
+.PHONY: handoff-views handoff handoff-files views-record
 handoff-views: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
 	rm -rf $(HANDOFF_DIR)/views $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 	mkdir -p $(HANDOFF_DIR)/views
@@ -151,7 +154,12 @@ handoff-views: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
 	    done; \
 	done
 
-handoff: handoff-views $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v
+views-record:
+	cp $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/views/$(DESIGN_NAME)_*.lib $(PROJECT_DIR)/views/
+
+handoff: handoff-views handoff-files
+
+handoff-files: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
@@ -162,9 +170,9 @@ handoff: handoff-views $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v
 	cp $(REPORTS_DIR)/clock_tree_arrivals.txt $(HANDOFF_DIR)/skew_schedule_arrivals.txt
 
 # VIEWS AS READ
-# The LEF on the kit's technology LEF, and each Liberty view timing the block as one cell of a top
-# under the hand-off SDC, against flat timing of the routed block. This is a look at the views,
-# not a check, so warnings are printed and nothing is judged.
+# The committed LEF on the kit's technology LEF, and each committed Liberty view timing the block
+# as one cell of a top under the hand-off SDC, against flat timing of the routed block. This is a
+# look at the views, not a check, so warnings are printed and nothing is judged.
 VIEWS_READ_DIR = $(REPORTS_DIR)/views_read
 READ_VIEWS_TIMING = VIEWS_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc VIEWS_MODE=$$mode VIEWS_CORNER=$$name \
     VIEWS_LIBS="$$libraries" $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/read_views_timing.tcl
@@ -172,7 +180,7 @@ READ_VIEWS_TIMING = VIEWS_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc VIEWS_MODE=$
 .PHONY: views-read
 views-read:
 	mkdir -p $(VIEWS_READ_DIR)
-	VIEWS_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef $(OPENROAD_EXE) -no_init -exit -threads 4 \
+	VIEWS_LEF=$(PROJECT_DIR)/views/$(DESIGN_NAME).lef $(OPENROAD_EXE) -no_init -exit -threads 4 \
 	    -log $(LOG_DIR)/views_read_lef.log $(FLOW_DIR)/scripts/read_views_lef.tcl > /dev/null
 	grep -E "^VIEWS|WARNING" $(LOG_DIR)/views_read_lef.log
 	for mode in func shift; do \
@@ -181,7 +189,7 @@ views-read:
 	        stem=$(VIEWS_READ_DIR)/$${mode}_$$name; \
 	        VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SLACKS=$$stem.flat.tsv \
 	            $(READ_VIEWS_TIMING) > $$stem.flat.log 2>&1 || { tail $$stem.flat.log; exit 1; }; \
-	        VIEWS_LIB=$(HANDOFF_DIR)/views/$(DESIGN_NAME)_$${mode}_$$name.lib VIEWS_TOP=$$stem.top.v \
+	        VIEWS_LIB=$(PROJECT_DIR)/views/$(DESIGN_NAME)_$${mode}_$$name.lib VIEWS_TOP=$$stem.top.v \
 	        VIEWS_SLACKS=$$stem.view.tsv VIEWS_FLAT_SLACKS=$$stem.flat.tsv \
 	            $(READ_VIEWS_TIMING) > $$stem.view.log 2>&1 || { tail $$stem.view.log; exit 1; }; \
 	        for run in flat view; do \

@@ -228,3 +228,12 @@ sources.VSS = [
     ["M9", 153.756, 109.260], ["M9", 159.156, 109.260], ["M9", 164.556, 109.260], ["M9", 153.756, 114.660], ["M9", 159.156, 114.660], ["M9", 164.556, 114.660], ["M9", 153.756, 120.060], ["M9", 159.156, 120.060], ["M9", 164.556, 120.060],
     ["M9", 196.956, 109.260], ["M9", 202.356, 109.260], ["M9", 207.756, 109.260], ["M9", 196.956, 114.660], ["M9", 202.356, 114.660], ["M9", 207.756, 114.660], ["M9", 196.956, 120.060], ["M9", 202.356, 120.060], ["M9", 207.756, 120.060],
 ]
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/sogamoso_dfe.lef"
+built = "build/handoff/sogamoso_dfe.lef"
+
+[[rebuilt]]
+committed = "views/sogamoso_dfe_*.lib"
+built = "build/handoff/views/sogamoso_dfe_*.lib"

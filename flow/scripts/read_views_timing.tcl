@@ -90,7 +90,10 @@ if {[info exists ::env(VIEWS_LIB)]} {
 }
 
 # CONSTRAINTS
-# The SDC is read after the parasitics, so that its budgets count from the routed arrivals.
+# The SDC is read after the parasitics and with the tree marked as built, so that at_mean_arrival
+# propagates the clocks and names its reference registers as sign-off does. Read before that, it
+# gives budgets from the ideal clock edge.
+set ::clock_tree_built 1
 puts "VIEWS: reading $::env(VIEWS_SDC)"
 read_sdc $::env(VIEWS_SDC)
 puts "VIEWS: read done"

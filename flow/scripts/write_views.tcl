@@ -55,7 +55,7 @@ if {[info exists ::env(VIEW_LEF)]} {
     set file [open $::env(VIEW_LEF).tmp w]
     puts -nonewline $file $text
     close $file
-    write_view $::env(VIEW_LEF) [list "# Written by $target in $::env(VIEW_RUN)"] $::env(VIEW_LEF).tmp
+    write_view $::env(VIEW_LEF) [list "# Written by $target from $::env(VIEW_RUN)"] $::env(VIEW_LEF).tmp
     exit
 }
 
@@ -91,6 +91,6 @@ foreach clock [all_clocks] {
 set library $::env(DESIGN_NAME)_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
 write_timing_model -scene $::env(CORNERS) -library_name $library -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB).tmp
 write_view $::env(VIEW_LIB) [list \
-    "/* Written by $target in $::env(VIEW_RUN) */" \
+    "/* Written by $target from $::env(VIEW_RUN) */" \
     "/* $::env(VIEW_MODE) mode at [string toupper $::env(VIEW_CORNER)], without the SDC's derates. Mean register clock arrival from each clock pin, the reference of the SDC's at_mean_arrival port budgets: [join $means {, }]. */"] \
     $::env(VIEW_LIB).tmp
