@@ -9,9 +9,10 @@ note lists what the SoC must provide and what it can rely on. Port behaviour and
 the Sogamoso-DFE interface note.
 
 Coordinates are in um from the lower-left corner of the block in R0, unless an orientation is
-named. Pin, band and strap positions were read from the placed database of run 021, whose flow is that
-of run 020. Its routed database has them in the same places, and none of the block's M7 wires or
-straps lies inside a band.
+named. Pin, band and strap positions were read from the placed database of run 021 and agree with
+the committed abstract LEF (``views/sogamoso_dfe.lef``). None of the block's M7 wires or straps lies
+inside a band. Timing, power and drop figures are from run 023, the release run of version 1.0,
+unless another run is named.
 
 Pins
 ----
@@ -108,17 +109,51 @@ other.
      - 74.1 and 75.4
      - 41.9 and 43.3
 
-The figures are from run 022 (``make -f flow/Makefile clock-arrivals``, routed SPEF, late
-arrivals with the SDC's derates, over every register and RAM clock pin of the clock). The
-release run will give them again. They include the SDC's driving cell (BUFx2) on the
-pin, which the SoC's driver replaces.
+The figures are from run 023 (``make -f flow/Makefile clock-arrivals``, routed SPEF, late
+arrivals with the SDC's derates, over every register and RAM clock pin of the clock). They
+include the SDC's driving cell (BUFx2) on the pin, which the SoC's driver replaces.
 
 Port budgets count from the mean clock arrival at the block's registers, not from the clock pin.
 The SDCs take this reference with ``at_mean_arrival`` from the sign-off tool, which names the
 register nearest the mean arrival at each corner as the reference pin. That mean is taken midway
-between early and late arrival and leaves the RAMs out, while the table gives late arrivals, so the
-reference lies a little earlier than the table's mean. The converter inputs in functional mode are
-the exception. They are timed at the pin against the forwarded clock as it arrives there.
+between early and late arrival and leaves the RAMs and clock gates out, while the table above gives
+late arrivals over every sink, so the reference lies earlier than the table's mean. The converter
+inputs in functional mode are the exception. They are timed at the pin against the forwarded clock
+as it arrives there.
+
+.. list-table:: Reference of the port budgets, mean register arrival in ps from the clock pin
+   :header-rows: 1
+
+   * - clock
+     - SS, BUFx2 on the pin (sign-off)
+     - FF, BUFx2 on the pin (sign-off)
+     - SS, ideal pin (Liberty views)
+     - FF, ideal pin (Liberty views)
+   * - ``core_clk``
+     - 277.3
+     - 169.0
+     - 262.9
+     - 162.3
+   * - ``adc_a_clk``
+     - 127.4
+     - 74.2
+     - 90.2
+     - 60.9
+   * - ``adc_b_clk``
+     - 130.8
+     - 79.3
+     - 95.7
+     - 65.3
+   * - ``cfg_clk``
+     - 67.2
+     - 38.5
+     - 47.9
+     - 30.0
+
+The sign-off columns give the arrival of the reference register in sign-off's functional timing
+(run 023). The Liberty columns are the header comment of each view, measured without the driving
+cell in the session that wrote the view. The SoC's own clock driver sets the pin's slew, so the SoC
+should take the reference from its own timing of the block, between these two cases.
 
 .. list-table:: Port budgets, in ns from the reference
    :header-rows: 1
@@ -173,12 +208,20 @@ arrival. A register clocked earlier or later moves its share of the period by th
 
 The four copies have the same layout and so the same insertion delay. To balance them, the SoC
 takes each copy's ``core_clk`` pin as a sink that already carries the block's mean insertion delay
-(300.4 ps at SS, run 022) and delivers its clock to the four pins with equal arrival. The
-histogram engine's capture registers are clocked at that mean arrival. The converter clocks need no
-balancing, because the converter inputs are timed at the pin, and the register port has 4 ns on
-either side. The Liberty views time all arcs from the clock pin and so include the block's tree,
-but the top's clock latency and skew figures count only the top's registers. The balance
-between copies therefore has to come from the figures above.
+(277.3 ps to the reference register at SS, run 023) and delivers its clock to the four pins with
+equal arrival. The histogram engine's capture registers are clocked at that mean arrival. The
+converter clocks need no balancing, because the converter inputs are timed at the pin, and the
+register port has 4 ns on either side. The Liberty views time all arcs from the clock pin and so
+include the block's tree, but the top's clock latency and skew figures count only the top's
+registers. The balance between copies therefore has to come from the figures above.
+
+Both SDCs source the sign-off tool's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so they load
+only where that tool is installed. They are written for the routed block. In OpenSTA, read the
+netlist and the SPEF first and set ``::clock_tree_built`` to 1 before ``read_sdc``, so that the
+clocks are propagated when the reference registers are chosen. Read with ideal clocks, the same
+SDC gives budgets from the clock edge at the pin. On a top that holds the block as a Liberty cell
+the SDC finds no register, and the budgets of ``hist_*``, ``cfg_*`` and ``scan_*`` count from the
+clock pin, so the SoC must move them by the reference arrival above.
 
 Resets and bring-up
 -------------------
@@ -267,7 +310,9 @@ cannot turn over it.
 
 The abstract LEF is written with its occupied layers bloated, so it obstructs every layer from M1
 to M9 over the whole outline, except the four bands on M7, which ``make handoff`` cuts out of the
-M7 obstruction. The abstract of run 022 was written before that change and still covers the bands.
+M7 obstruction. The obstruction on M8 and M9 also covers the supply pins, so the SoC must feed
+the straps from its bumps above them (see Power) and cannot route to the pins on M8 or M9. Besides its straps, ``VDD`` has two short M8 shapes at the south edge
+(x 81.744 to 103.888 and 108.744 to 130.888, y 3.076 to 3.876).
 
 Power
 -----
@@ -336,7 +381,7 @@ six crossings. These crossings, 112 for ``VDD`` and 135 for ``VSS``, all on M9, 
 the sign-off drop analysis (``[power]`` in ``signoff/sogamoso_dfe.toml``). The limit is 3% of the
 0.7 V supply (21 mV) on each rail.
 
-At the sign-off workload the block draws 125.9 mW at TT and 0.7 V (run 022), or about 180 mA on
+At the sign-off workload the block draws 125.9 mW at TT and 0.7 V (run 023), or about 180 mA on
 each rail and 12 mA a bump on average. About 110 mA of the ``VDD`` current is drawn by the table
 column in the middle of the die (run 017). These are estimates, because the RAMs' power comes from
 their typical-only Liberty views plus the specification's 1.5 mW for each table and 5 mW for each
@@ -352,7 +397,7 @@ snapshot RAM.
    * - nine crossings under each pad, routed block
      - 1.733%
      - 1.547%
-     - run 022, sign-off
+     - run 023, sign-off
    * - nine crossings under each pad
      - 12.1 mV (1.73%)
      - 10.8 mV (1.54%)
@@ -425,7 +470,7 @@ copies, the ``VSS`` bumps of an MX, MY or R180 copy fall 5.4 um from the mirror 
 mirrored axis. They still land on ``VSS`` crossings, but that case has not been analysed.
 
 The abstract LEF carries ``SYMMETRY X Y``, so a tool that takes the allowed orientations from it
-offers R0, MX, MY and R180. Run 022's abstract was written before that line was added.
+offers R0, MX, MY and R180.
 
 Scan
 ----
@@ -503,10 +548,14 @@ column is taken from ``constraints/shift.sdc`` and the shift entries of
 Views
 -----
 
-``make handoff RUN=NNN`` writes the views below into ``build/handoff`` from the final database,
-with the Liberty views in its ``views`` folder. The LEF, the Liberty views and the arrival table
-name the run in their first line. Copies of them are not yet kept in the repository, and sign-off
-does not yet compare them with the views just written.
+``make handoff`` writes the views below into ``build/handoff`` from the final database, with the
+Liberty views in its ``views`` folder. The abstract LEF, the four Liberty views and the skew
+schedule's arrival table are also kept in the repository under ``views/``. The LEF and the Liberty
+views name the make target and the run whose database they were written from (run 022) in their
+first line. Every ``make signoff`` writes them again before ``signoff`` runs, and ``signoff``
+compares the LEF line by line and the Liberty views by their figures with the committed copies.
+Run 023 rebuilt the database from a clean checkout and its views passed that comparison. The
+arrival table names the run that measured it.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -520,23 +569,23 @@ does not yet compare them with the views just written.
      -
      -
    * - ``sogamoso_dfe.lef``
-     - abstract, occupied layers obstructed over the outline, M7 open at the bands
+     - abstract, occupied layers obstructed over the outline, M7 open at the bands (committed)
      -
      -
    * - ``views/sogamoso_dfe_func_ss.lib``
-     - timing model
+     - timing model (committed)
      - SS (0.63 V, 100 C)
      - func
    * - ``views/sogamoso_dfe_func_ff.lib``
-     - timing model
+     - timing model (committed)
      - FF (0.77 V, 0 C)
      - func
    * - ``views/sogamoso_dfe_shift_ss.lib``
-     - timing model
+     - timing model (committed)
      - SS (0.63 V, 100 C)
      - shift
    * - ``views/sogamoso_dfe_shift_ff.lib``
-     - timing model
+     - timing model (committed)
      - FF (0.77 V, 0 C)
      - shift
    * - ``sogamoso_dfe.v``
@@ -560,7 +609,7 @@ does not yet compare them with the views just written.
      -
      - func
    * - ``skew_schedule_arrivals.txt``
-     - measured arrival of each schedule group, from the clock-tree check on the routed SPEF
+     - measured arrival of each schedule group, from the clock-tree check on the routed SPEF (committed)
      - SS
      - func
    * - ``skew_schedule_arrivals.rpt``
@@ -575,27 +624,65 @@ does not yet compare them with the views just written.
 Each Liberty view is written in a separate session from its mode's SDC without the input driving
 cell, because ``write_timing_model`` would add that cell's delay to each arc from the clock pin.
 A comment at the head of each view gives its mode and corner and the mean register arrival of each
-clock, from which the port budgets count. Arcs from the clock pins include the block's tree. Run
-019's functional views time ``hist_data[0]`` at 385 ps from ``core_clk`` at SS and 226 ps at FF.
-Both SDCs source the sign-off tool's clock-arrival procedures for ``at_mean_arrival``, so they load
-only where that tool is installed.
+clock, from which the port budgets count. Arcs from the clock pins include the block's tree. The
+shift views differ from the functional ones in the scan arcs and the reset ports, which
+``scan_mode`` turns from asynchronous inputs into timed inputs of their domain, so each mode needs
+its own.
+
+The views carry no OCV derate. Timed as a cell under the hand-off SDC, they read hold at the
+block's edge better than flat timing of the routed block does. That flat timing reads the hand-off
+SDC as described under Clocks, and its worst output slacks equal sign-off's within 0.3 ps in
+functional mode and 2 ps in shift. With each view's slack moved to flat timing's port arrival or
+required time, the largest differences were these (``make -f flow/Makefile views-read``, run 023):
+
+.. list-table:: View against flat timing, largest difference in ps (positive: the view is optimistic)
+   :header-rows: 1
+
+   * - check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - input hold
+     - +24.6
+     - +13.0
+     - +25.1
+     - +13.6
+   * - input setup
+     - +23.0
+     - +15.2
+     - +22.9
+     - +15.2
+   * - output hold
+     - +41.8
+     - +20.9
+     - +41.8
+     - +20.9
+   * - output setup
+     - -13.5
+     - -6.6
+     - -13.5
+     - -6.6
+
+The reset ports in functional mode are left out of the input setup row. Their bound is the SDC's
+``set_max_delay -ignore_clock_latency``, which a timing model cannot carry, and the views time them
+up to 306 ps more optimistically. We recommend that the SoC times hold at the block's edge flat,
+with the routed netlist and SPEF, or keeps 45 ps at SS and 25 ps at FF of hold margin on the
+block's outputs and inputs when it times through the views.
 
 Not checked
 -----------
 
-- Run 022 wrote the functional and shift Liberty views, and its abstract LEF still obstructed M7
-  over the bands without a SYMMETRY statement. The LEF written now cuts M7 open at the bands and
-  allows X and Y symmetry; no full run has written it yet.
 - The drop was analysed in R0 with the bump centres listed above. The single-source case is a grid
   trial, not a sign-off figure, and a mirrored copy fed from a common bump array has not been
   analysed.
 - Capture cycles in scan mode (``scan_mode`` at 1, ``scan_en`` at 0) are timed in neither mode, and
   no ATPG patterns or fault coverage figure exist for the chains.
 - The scan shift simulation runs all four clocks in phase. It traces each chain's order, clock and
-  polarity in the netlist and compares every bit (run 022).
+  polarity in the netlist and compares every bit (run 023).
 - LVS traces metal to cell pins only, because the kit has no LVS deck.
-- The top is timed through the Liberty views, so its slack leaves out the paths inside the block,
-  and the views are not compared with the block's flat timing there.
+- No top with four copies was built. The views were compared with flat timing of the block alone
+  (see Views), and flat timing across a top has not been run.
 
 Figures that rest on the RAMs' typical-only Liberty views are estimates. These are the power and
 the rail currents, the static drop, the slack of RAM paths (the worst hold, +2.4 ps at FF into

@@ -154,8 +154,11 @@ handoff-views: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
 	    done; \
 	done
 
+# The arrival table names the run that measured it and is not compared, because every run
+# measures it again.
 views-record:
 	cp $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/views/$(DESIGN_NAME)_*.lib $(PROJECT_DIR)/views/
+	cp $(REPORTS_DIR)/clock_tree_arrivals.txt $(PROJECT_DIR)/views/skew_schedule_arrivals.txt
 
 handoff: handoff-views handoff-files
 

@@ -237,6 +237,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,645
      - 022-schedule-on-target.rst
+   * - 023
+     - 33f0110
+     - release 1.0, ``make signoff``: SIGNOFF PASS with the committed views rebuilt; run 022 reproduced exactly
+     - +0.0016
+     - 0.0
+     - +0.0047
+     - 0
+     - 0
+     - 10,645
+     - 023-release-1.0.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -8,30 +8,35 @@ A background sign-error LMS estimator keeps the 16 tables, 16 skew coefficients,
 B's offset up to date from live returns. The block is one flat level, `sogamoso_dfe`, in ASAP7 at
 1.125 GHz, with 16 table RAMs and two snapshot RAMs.
 
-![Routed block, run 022](runs/022-final.png)
+![Routed block, run 022, which run 023 reproduced exactly](runs/022-final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: `signoff` gives SIGNOFF PASS, but the block is not signed off.** Run 022 rebuilt the
-block from a clean checkout of commit b90ef86 with `make signoff` (flow to GDS, a full `signoff`
-run in both modes at SS, TT and FF, the own checks and the hand-off views). `signoff` gave
-`SIGNOFF PASS sogamoso_dfe: 27 passed`, and every own check passed except `make bench`, whose two
-failing runs are the listed misses of signoff/pending: B's skew loop does not converge on live
-returns, and the register handshake fails with a core clock slower than about 28 ns.
+**Release 1.0, not signed off.** Release 1.0 is tag `v1.0`, whose design, flow and views are
+those of commit 33f0110. The commits after it add the run's record, the documents and the
+measured arrival table, and change no input of the database or of the views. Its
+figures come from run 023, `make signoff RUN=023` on a clean clone of commit 33f0110 with an
+empty build folder (flow to GDS,
+the hand-off views, a full `signoff` run in both modes at SS, TT and FF, and the own checks).
+`signoff` gave `SIGNOFF PASS sogamoso_dfe: 28 passed`, its rebuilt check included, and every own
+check passed except `make bench`, whose two failing runs are the listed misses of signoff/pending:
+B's skew loop does not converge on live returns, and the register handshake fails with a core
+clock slower than about 28 ns. The block is therefore not signed off. The hand-off views are in
+[views/](views/), and the integration notes say how to use them.
 
 ## RTL freeze
 
 The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. Each run that reached GDS
-(runs 015 and 019 to 022) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
+(runs 015 and 019 to 023) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
 locked outline goal) with the core at (3.456, 2.160) to (212.976, 133.110), 209.520 x 130.950 um.
 Later RTL changes go in as ECOs.
 
 ## Targets
 
-Figures come from run 022, `make signoff RUN=022` on a clean clone of commit b90ef86 with
+Figures come from run 023, `make signoff RUN=023` on a clean clone of commit 33f0110 with
 `signoff` 1.6d (`-j 8 --record`, runs/signoff.csv), unless the last column names another run.
 The RTL is that of a11abf6.
 
@@ -75,24 +80,28 @@ These stand in signoff/pending:
   `cfg_clk` at 8 ns. At 30 ns a read made right after a configuration reset that cut a write
   returns the cut write's data.
 
-Other open items:
+Known differences from the specification's figures:
 
+- The cell count is 1.6 times the planned 50,000 at the shortest differentiator (81,528
+  synthesized, 79,338 placed). Nothing was padded or cut; run 001 has the counts.
 - The drop analysis adds the specification's 1.5 mW a table RAM and 5 mW a snapshot RAM on top
   of their Liberty power (3.2 mW each), so it takes 4.7 and 8.2 mW, not the specification's
   figures. This makes the IR figure pessimistic, and it is left so. The figure also rests on
   the SoC's bump pads landing on nine strap crossings each (doc/integration.rst); with one
-  source a bump the grid trial read 2.84%.
-- The worst setup path, a sign counter of converter B, has 1.6 ps left at SS (run 022).
-- The hand-off views are not yet committed or compared by `signoff`'s rebuilt check, and the
-  abstract LEF that cuts M7 open at the bands was written after run 022.
-- The cell count is 1.6 times the planned 50,000 at the shortest differentiator. Nothing was
-  padded or cut; run 001 has the counts.
+  source a bump the grid trial of run 017 read 2.84%.
+
+Other open items:
+
+- The worst setup path, a sign counter of converter B, has 1.6 ps left at SS.
+- Antennas are not checked, because the kit's LEFs carry no antenna rules.
+- The Liberty views carry no OCV derate and read hold at the block's edge up to 42 ps (SS) and
+  21 ps (FF) better than flat timing (`views-read`, run 023). The integration notes give the
+  margin to keep.
+- Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 11 minutes 14 seconds on a clean clone of commit 855880f with an empty HOME, and 11
-  minutes 40 seconds on b90ef86 with
-  `make signoff` running beside it. CI's placement leaves out `repair_design`, which took 10
-  minutes.
+- CI took 11 minutes 14 seconds on a clean clone of commit 855880f with an empty HOME. CI's
+  placement leaves out `repair_design`, which took 10 minutes.
 
 ## Known weaknesses
 
@@ -133,8 +142,8 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 | `make route`, `make finish` | the flow through detailed routing, with the ECO step (`flow/scripts/eco.tcl`) at its start, and to GDS |
 | `make scan-shift` | trace every chain of the final netlist against `scan_chains.txt` for order, clock and polarity, then load, capture and unload it bit for bit; a cut link, a swapped pair, an added inverter, a wrong clock and two bad chain lists must fail |
 | `make own-checks` | floorplan, scan, cell-mix and clock-tree checks on the final database with their bad cases, the reset simulation and the scan shift |
-| `make handoff RUN=NNN` | GDS, abstract LEF, a Liberty view for each mode at SS and FF (one session each, from the mode's SDC without its input driving cell), netlist, SPEF, both SDCs, the skew schedule and the clock-tree check's table of its arrivals, in `build/handoff`; the LEF, the Liberty views and the table name the run in their first line. `make -f flow/Makefile views-read` reads the views back and compares their boundary slacks with flat timing |
-| `make signoff` | the whole flow, a full `signoff` run (8 jobs, figures recorded), the own checks and the hand-off views |
+| `make handoff` | GDS, abstract LEF, a Liberty view for each mode at SS and FF (one session each, from the mode's SDC without its input driving cell), netlist, SPEF, both SDCs, the skew schedule and the clock-tree check's table of its arrivals, in `build/handoff`. The LEF and the Liberty views name the run whose database they come from (`VIEWS_RUN` in flow/Makefile), and `signoff` compares them with the committed copies in views/. `make -f flow/Makefile views-record` copies new views and the arrival table into views/, and `views-read` reads the committed views back and compares their boundary slacks with flat timing |
+| `make signoff RUN=NNN` | the whole flow, the hand-off views, a full `signoff` run (8 jobs, figures recorded), the own checks and the other hand-off files; RUN names the run in the arrival table |
 | `make -f flow/Makefile pdn-trial` | the grid of `flow/scripts/pdn.tcl` rebuilt on the final database and one rail's static drop solved, with the last sign-off run's instance power; for comparing grids, not a sign-off figure |
 
 Every run that decided something is recorded in [runs/](runs/README.rst).
