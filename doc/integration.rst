@@ -629,11 +629,13 @@ shift views differ from the functional ones in the scan arcs and the reset ports
 ``scan_mode`` turns from asynchronous inputs into timed inputs of their domain, so each mode needs
 its own.
 
-The views carry no OCV derate. Timed as a cell under the hand-off SDC, they read hold at the
-block's edge better than flat timing of the routed block does. That flat timing reads the hand-off
-SDC as described under Clocks, and its worst output slacks equal sign-off's within 0.3 ps in
-functional mode and 2 ps in shift. With each view's slack moved to flat timing's port arrival or
-required time, the largest differences were these (``make -f flow/Makefile views-read``, run 023):
+The views carry no OCV derate, and the SDC's derates act on their arcs in the top. Timed as a cell
+under the hand-off SDC, they read hold at the block's edge better than flat timing of the routed
+block does, because their arcs are longer than the routed paths and one arc serves both the
+earliest and the latest arrival. That flat timing reads the hand-off SDC as described under
+Clocks, and its worst output slacks equal sign-off's within 0.3 ps in functional mode and 2 ps in
+shift. With each view's slack moved to flat timing's port arrival or required time, the largest
+differences were these (``make -f flow/Makefile views-read``, run 023):
 
 .. list-table:: View against flat timing, largest difference in ps (positive: the view is optimistic)
    :header-rows: 1

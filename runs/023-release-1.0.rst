@@ -162,14 +162,17 @@ ports and clocks, leaving out the functional reset ports:
      - -13.5
      - -6.6
 
-The views carry no OCV derate. On run 022's database, flat timing at func SS without the SDC's
-derates moved the worst input hold of ``core_clk`` from +7.7 to +38.6 ps and the worst output hold
-from +100.9 to +106.6 ps, so the derates cover the input errors. At ``scan_out[2]`` the view's
-earliest output arrival (477.5 ps) is 18.8 ps later than flat timing's without derates (458.7 ps),
-so about half of the output hold error comes from the model's own arcs. That part was not traced
-further. The functional reset ports are bounded by ``set_max_delay -ignore_clock_latency``, which a
-timing model cannot carry, and the views time them up to 306 ps more optimistically. The
-integration notes give the margin that the SoC must keep when it times through the views.
+The error lies in the views' arcs. At ``scan_out[2]`` (func SS, 5 fF), flat timing without the
+SDC's derates and without the driving cell gives 445.8 ps for the earliest output arrival and
+490.4 ps for the latest. The view's own tables give about 495 ps for the fall and 511 ps for the
+rise, and one table serves both the earliest and the latest arrival. The top's SDC derates then
+act on these arcs (477.5 and 544.4 ps). A view written with the derates reset to 1 gave the same
+slacks at SS and FF, so the model writer leaves the derates out, as the view's header says. Why
+its arcs lie 20 to 50 ps above the routed path was not traced further.
+
+The functional reset ports are bounded by ``set_max_delay -ignore_clock_latency``, which a timing
+model cannot carry, and the views time them up to 306 ps more optimistically. The integration notes
+give the margin that the SoC must keep when it times through the views.
 
 Own checks
 ----------

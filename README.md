@@ -65,6 +65,7 @@ The RTL is that of a11abf6.
 | cells | about 50,000 planned | 81,528 synthesized (`DIFF_TAPS` = 5) | run 001, `signoff` size |
 | bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff` mutants |
 | bench coverage | 90% of lines and branches | 98.8% of lines, 94.6% of branches | `signoff` coverage |
+| hand-off views | LEF and a Liberty view for each mode at SS and FF, committed | the 5 committed views equal the ones run 023 wrote (views/) | `signoff` rebuilt |
 | function on live returns | every coefficient tracked | B's skew coefficient does not move (listed miss) | `make bench`, `test=skew_live` |
 
 ## Open
@@ -100,7 +101,7 @@ Other open items:
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 11 minutes 14 seconds on a clean clone of commit 855880f with an empty HOME. CI's
+- CI took 10 minutes 19 seconds on a clean clone of commit 5b00805 with an empty HOME. CI's
   placement leaves out `repair_design`, which took 10 minutes.
 
 ## Known weaknesses
