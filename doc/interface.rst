@@ -141,14 +141,35 @@ The port is a four-phase handshake on ``cfg_clk``:
    least one cycle before the next request (DR-10). A request still high after ``cfg_ack`` is not a
    second request.
 
-An access takes about 8 ``cfg_clk`` cycles, and more for a table access while the lanes are busy
-(at most 3 core cycles to a free slot). ``cfg_ack`` is withheld while the core is in reset, and the
-request waits. Assertion of ``cfg_rst_n`` takes effect within 3 ``cfg_clk`` cycles, and release within
-5. A request made while the port is in reset is ignored, and no ``cfg_ack`` is given. The fabric
-raises its first request at least 8 ``cfg_clk`` cycles after ``cfg_rst_n`` rises.
-If ``cfg_rst_n`` is asserted during an access, the access may or may not take place in the core, and
-no acknowledge is given for it. If ``core_rst_n`` is asserted during an access, the request is
-served again after the core reset ends; a write is then done twice.
+An access takes about 8 ``cfg_clk`` cycles at the nominal clocks, and more for a table access while
+the lanes are busy (at most 3 core cycles to a free slot). The two clocks may have any ratio, as long
+as both run. The handshake waits on each side's synchronized levels only, so a slower core clock
+lengthens the access by about six core cycles and changes nothing else.
+
+Assertion of ``cfg_rst_n`` takes effect within 3 ``cfg_clk`` cycles, and release within 5. A request
+made while the port is in reset is ignored, and no ``cfg_ack`` is given. ``cfg_ack`` is withheld while
+the core is in reset, and the request waits.
+
+.. list-table:: A reset during a register access
+   :header-rows: 1
+
+   * - reset
+     - outcome
+   * - ``cfg_rst_n``
+     - The port drops the request and sends a flush to the core, which ends the access without an
+       acknowledge. An access that the core had begun is completed there (a write takes place, a
+       read has no effect), and one it had not begun is never done. No ``cfg_ack`` is given for it.
+       After the release the port accepts no request until the core has seen the flush and its end,
+       which takes at most 8 core cycles and 8 ``cfg_clk`` cycles. A request raised in that time waits,
+       and is then served with its own fields.
+   * - ``core_rst_n``
+     - The core side returns to idle and the request waits. After the core reset ends the request
+       is served again, so a write is done twice and a read returns the value after the reset.
+   * - both
+     - Each rule applies on its own side. A request is served only after both resets have ended
+       and the flush has completed.
+
+A request is never answered with the data or outcome of another request.
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes, with a normal
 ``cfg_ack``. Fields not listed read 0, and writes to them are ignored.
