@@ -141,7 +141,10 @@ Neither the sum nor ``z`` can overflow: ``|k * d|`` is below ``2^32``, the sum k
 bits, and ``z`` stays within 20 bits at the largest coefficient, derivative and sample.
 
 A sub-ADC that samples late by ``t`` sample periods reads ``y + t * dy/dn``, so its coefficient
-settles near ``t * 2^SKEW_SHIFT / gain``.
+settles near ``t * 2^SKEW_SHIFT / gain``, or 7/8 of that when it is the only late one of its eight,
+because the zero-sum rule holds their mean at 0. On live pulse returns with no test tone, a coefficient
+must come within 50% of that value in 640 estimator windows (80 us at ``WINDOW_LOG2`` = 7) for a lag of
+0.1 sample, and then stay within it.
 
 Fusion
 ------
