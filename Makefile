@@ -6,6 +6,12 @@ CI_RESULTS := build/flow/results/asap7/sogamoso_dfe/ci
 RESULTS := build/flow/results/asap7/sogamoso_dfe/base
 JOBS ?= 6
 
+ECO := eco1
+ECO_CONFIG := signoff/sogamoso_dfe_$(ECO).toml
+ECO_SOURCE := build/$(ECO)/src
+ECO_RESULTS := build/flow/results/asap7/sogamoso_dfe/$(ECO)
+ECO_FLOW := $(MAKE) -f flow/Makefile FLOW_VARIANT=$(ECO) RTL_LIST=$(CURDIR)/$(ECO_SOURCE)/files.f
+
 .PHONY: ci ci-function ci-layout ci-model test-rtl bench units model-test reset-x scan-shift synth floorplan place cts route finish handoff own-checks signoff clean
 
 # CONTINUOUS INTEGRATION
@@ -51,6 +57,24 @@ scan-shift:
 # FLOW
 synth floorplan place cts route finish handoff:
 	$(FLOW) $@
+
+# ECO
+# The patched copy of rtl/ and tb/ under build/, its synthesis, the netlist patch against the
+# release, and the patch made on the release's final database, finished by the flow's own final
+# report and GDS steps.
+eco-source:
+	scripts/eco_source.sh $(ECO)
+
+eco: eco-source
+	$(FLOW) finish
+	$(ECO_FLOW) $(CURDIR)/$(ECO_RESULTS)/1_2_yosys.v
+	$(ECO_FLOW) eco-netlist
+	$(ECO_FLOW) eco-apply
+	$(ECO_FLOW) eco-route NUM_CORES=12
+	$(ECO_FLOW) eco-finish
+
+eco-bench: eco-source
+	BENCH_ROOT=$(CURDIR)/$(ECO_SOURCE) tests/run_bench.sh
 
 # SIGN-OFF
 # The own checks all run even when one fails, and the target fails at the end if any did.

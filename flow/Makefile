@@ -132,8 +132,14 @@ check-final-bad: $(RESULTS_DIR)/6_final.odb
 # says so. Sign-off compares them with the ones written here, the LEF line by line and the Liberty
 # views by their figures, so a run that rebuilds the same database passes. After a change that
 # moves them, set VIEWS_RUN to the new run and copy them in with views-record.
-HANDOFF_DIR = $(PROJECT_DIR)/build/handoff
-VIEWS_RUN = 022
+# An ECO variant keeps its hand-off and its committed views in a folder of its own name.
+VARIANT = $(or $(FLOW_VARIANT),base)
+VARIANT_FOLDER = $(if $(filter base,$(VARIANT)),,/$(VARIANT))
+HANDOFF_DIR = $(PROJECT_DIR)/build/handoff$(VARIANT_FOLDER)
+VIEWS_DIR = $(PROJECT_DIR)/views$(VARIANT_FOLDER)
+VIEWS_RUN_base = 022
+VIEWS_RUN_eco1 = 024
+VIEWS_RUN = $(VIEWS_RUN_$(VARIANT))
 VIEW_RUN = run $(VIEWS_RUN)'s database
 
 .PHONY: handoff-views handoff handoff-files views-record
@@ -157,8 +163,9 @@ handoff-views: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
 # The arrival table names the run that measured it and is not compared, because every run
 # measures it again.
 views-record:
-	cp $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/views/$(DESIGN_NAME)_*.lib $(PROJECT_DIR)/views/
-	cp $(REPORTS_DIR)/clock_tree_arrivals.txt $(PROJECT_DIR)/views/skew_schedule_arrivals.txt
+	mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/views/$(DESIGN_NAME)_*.lib $(VIEWS_DIR)/
+	cp $(REPORTS_DIR)/clock_tree_arrivals.txt $(VIEWS_DIR)/skew_schedule_arrivals.txt
 
 handoff: handoff-views handoff-files
 
@@ -183,7 +190,7 @@ READ_VIEWS_TIMING = VIEWS_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc VIEWS_MODE=$
 .PHONY: views-read
 views-read:
 	mkdir -p $(VIEWS_READ_DIR)
-	VIEWS_LEF=$(PROJECT_DIR)/views/$(DESIGN_NAME).lef $(OPENROAD_EXE) -no_init -exit -threads 4 \
+	VIEWS_LEF=$(VIEWS_DIR)/$(DESIGN_NAME).lef $(OPENROAD_EXE) -no_init -exit -threads 4 \
 	    -log $(LOG_DIR)/views_read_lef.log $(FLOW_DIR)/scripts/read_views_lef.tcl > /dev/null
 	grep -E "^VIEWS|WARNING" $(LOG_DIR)/views_read_lef.log
 	for mode in func shift; do \
@@ -192,7 +199,7 @@ views-read:
 	        stem=$(VIEWS_READ_DIR)/$${mode}_$$name; \
 	        VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SLACKS=$$stem.flat.tsv \
 	            $(READ_VIEWS_TIMING) > $$stem.flat.log 2>&1 || { tail $$stem.flat.log; exit 1; }; \
-	        VIEWS_LIB=$(PROJECT_DIR)/views/$(DESIGN_NAME)_$${mode}_$$name.lib VIEWS_TOP=$$stem.top.v \
+	        VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN_NAME)_$${mode}_$$name.lib VIEWS_TOP=$$stem.top.v \
 	        VIEWS_SLACKS=$$stem.view.tsv VIEWS_FLAT_SLACKS=$$stem.flat.tsv \
 	            $(READ_VIEWS_TIMING) > $$stem.view.log 2>&1 || { tail $$stem.view.log; exit 1; }; \
 	        for run in flat view; do \
@@ -261,3 +268,67 @@ pdn-trial:
 	    $(OPENROAD_EXE) -no_init -exit -threads 2 -log $(LOG_DIR)/pdn_trial_$(TRIAL_NET).log \
 	    $(FLOW_DIR)/scripts/pdn_trial.tcl > /dev/null
 	grep -A8 "IR report" $(LOG_DIR)/pdn_trial_$(TRIAL_NET).log
+
+# FUNCTIONAL ECO
+# Run with FLOW_VARIANT set to the ECO's name. eco_netlist.py compares the release's synthesized
+# netlist with that of the patched RTL and writes the database edits, which eco_apply.tcl makes on
+# the release's final database. The flow's own final report and GDS steps then finish the variant.
+ECO_BASE = ../base
+ECO_RELEASE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ECO_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*)))
+
+.PHONY: eco-netlist eco-apply eco-route eco-finish
+eco-netlist: $(RESULTS_DIR)/1_2_yosys.v $(ECO_RELEASE)/1_2_yosys.v $(ECO_RELEASE)/6_final.v
+	mkdir -p $(OBJECTS_DIR) $(REPORTS_DIR)
+	python3 $(FLOW_DIR)/scripts/eco_netlist.py --released $(ECO_RELEASE)/1_2_yosys.v \
+	    --patched $(RESULTS_DIR)/1_2_yosys.v --routed $(ECO_RELEASE)/6_final.v \
+	    --liberty $(ECO_LIBS) --macro-lef $(RAM_LEFS) --inserted 'scan_out*' --prefix $(FLOW_VARIANT) \
+	    --tcl $(OBJECTS_DIR)/eco_patch.tcl --summary $(REPORTS_DIR)/eco_patch.json \
+	    --frozen $(REPORTS_DIR)/frozen.toml --start build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.odb
+	cmp -s $(REPORTS_DIR)/frozen.toml $(PROJECT_DIR)/signoff/$(DESIGN_NAME)_$(FLOW_VARIANT)_frozen.toml || \
+	    echo "eco-netlist: the [frozen] table differs from signoff/$(DESIGN_NAME)_$(FLOW_VARIANT)_frozen.toml"
+
+# The two checks of eco_netlist.py must fail on their bad cases: the patched netlist given as the
+# release's, and a patch that leaves one changed register as it was.
+ECO_NETLIST_BAD = python3 $(FLOW_DIR)/scripts/eco_netlist.py --routed $(ECO_RELEASE)/6_final.v \
+    --liberty $(ECO_LIBS) --macro-lef $(RAM_LEFS) --inserted 'scan_out*' --prefix $(FLOW_VARIANT) \
+    --tcl $(OBJECTS_DIR)/eco_patch_bad.tcl --summary $(REPORTS_DIR)/eco_patch_bad.json
+
+.PHONY: eco-netlist-bad
+eco-netlist-bad: $(RESULTS_DIR)/1_2_yosys.v
+	if $(ECO_NETLIST_BAD) --released $(RESULTS_DIR)/1_2_yosys.v --patched $(RESULTS_DIR)/1_2_yosys.v; then \
+	    echo "eco_netlist.py took the patched netlist for the release's"; exit 1; \
+	fi
+	if $(ECO_NETLIST_BAD) --released $(ECO_RELEASE)/1_2_yosys.v --patched $(RESULTS_DIR)/1_2_yosys.v \
+	    --leave 'u_reg_port.request_level*'; then \
+	    echo "eco_netlist.py passed a patch that leaves u_reg_port.request_level unchanged"; exit 1; \
+	fi
+	echo "eco_netlist.py failed both bad cases, as it must"
+
+eco-apply:
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
+	cp $(ECO_RELEASE)/scan_chains.txt $(RESULTS_DIR)/
+	ECO_BASE=$(ECO_BASE) ECO_PATCH=$(OBJECTS_DIR)/eco_patch.tcl \
+	    $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_3_eco.log \
+	    $(FLOW_DIR)/scripts/eco_apply.tcl > /dev/null
+
+# Each try that stops on a pin without access point (DRT-1231) adds that pin to the list, whose
+# nets lose their wires in the next try.
+ECO_ROUTE_LOG = $(LOG_DIR)/5_4_eco_route.log
+eco-route:
+	rm -f $(REPORTS_DIR)/eco_reroute.txt
+	touch $(REPORTS_DIR)/eco_reroute.txt
+	for attempt in 1 2 3 4 5; do \
+	    ECO_BASE=$(ECO_BASE) ECO_REROUTE="$$(cat $(REPORTS_DIR)/eco_reroute.txt)" \
+	        $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(ECO_ROUTE_LOG) \
+	        $(FLOW_DIR)/scripts/eco_route.tcl > /dev/null && exit 0; \
+	    cp $(ECO_ROUTE_LOG) $(ECO_ROUTE_LOG).$$attempt; \
+	    pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_ROUTE_LOG) | tail -1); \
+	    if [ -z "$$pin" ]; then tail -5 $(ECO_ROUTE_LOG); exit 1; fi; \
+	    echo "eco-route: try $$attempt stopped on $$pin"; \
+	    echo "$$pin" >> $(REPORTS_DIR)/eco_reroute.txt; \
+	done; \
+	exit 1
+
+eco-finish:
+	$(MAKE) -f $(PROJECT_DIR)/flow/Makefile FLOW_VARIANT=$(FLOW_VARIANT) do-6_report do-gds

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Builds the testbench with Verilator and runs every entry of tb/runs.txt.
 set -euo pipefail
-cd "$(dirname "$0")/.."
+# BENCH_ROOT selects a patched copy of rtl/ and tb/, such as an ECO's.
+cd "${BENCH_ROOT:-$(dirname "$0")/..}"
 
 files=${SIM_FILES:-rtl/sim_files.f}
 period_ns=0.888

@@ -1,0 +1,179 @@
+# FUNCTIONAL ECO ON THE ROUTED RELEASE
+# Reads the release's final database, applies the netlist patch of eco_netlist.py, places and
+# legalizes only the new cells, repairs only what the patch touched, and routes the changed nets
+# again. The result is written as this variant's 6_1_fill database, which the flow's final report
+# and GDS steps then take as they would their own.
+source $::env(SCRIPTS_DIR)/load.tcl
+# ECO_BASE names the release's results folder from this variant's.
+load_design $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_propagated_clock [all_clocks]
+
+remove_fillers
+global_route -start_incremental
+
+# NETLIST PATCH
+source $::env(ECO_PATCH)
+utl::info FLW 960 "ECO: [llength $eco_cells] new cells, [llength $eco_nets] nets touched."
+
+# Nets left without any pin by the removed gates go too.
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+set eco_nets [lmap name $eco_nets {
+    if {[$block findNet $name] eq "NULL"} { continue } else { set name }
+}]
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell goes to the centre of the placed cells that it connects to. Cells that connect
+# only to other new cells take their neighbours' places from the pass before.
+set new_insts [lmap name $eco_cells { $block findInst $name }]
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $new_insts {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst || ![$neighbour isPlaced]} {
+                    continue
+                }
+                lassign [$neighbour getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            continue
+        }
+        set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+        set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst $new_insts {
+    if {![$inst isPlaced]} {
+        utl::error FLW 961 "ECO: [$inst getName] has no placed neighbour."
+    }
+}
+global_connect
+
+# Only the new cells move. A routed cell that moves can land where its pins have no access
+# point for the router (DRT-1231 in run 016), so every other cell is held.
+proc legalize_new_cells {new_insts} {
+    set block [ord::get_db_block]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+legalize_new_cells $new_insts
+
+# REPAIR OF WHAT THE ECO TOUCHED
+# Everything else is held by dont_touch, so that repair leaves the released logic as it is.
+estimate_parasitics -placement
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells $eco_cells]
+set_dont_touch [get_nets *]
+unset_dont_touch [get_nets $eco_nets]
+set names_before [dict create]
+foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+}
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 3 -format end
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+set repair_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+        lappend repair_insts $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend eco_nets [$net getName]
+            }
+        }
+    }
+}
+set eco_nets [lsort -unique $eco_nets]
+utl::info FLW 962 "ECO: repair added [llength $repair_insts] cells, [llength $eco_nets] nets touched in all."
+legalize_new_cells [concat $new_insts $repair_insts]
+global_connect
+
+# ROUTING
+# Wires of every net whose pins changed are removed, and the incremental global route gives them
+# new guides. The router's pin access on a routed block can find no access point for a pin of a
+# cell next to a new one (DRT-1231, run 016), so the signal nets of the cells that touch a new
+# cell lose their wires as well.
+set margin [$block micronsToDbu 0.5]
+set bin [$block micronsToDbu 5]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+}
+foreach inst [concat $new_insts $repair_insts] {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+        for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $bins "$bx,$by"]} {
+                continue
+            }
+            foreach neighbour [dict get $bins "$bx,$by"] {
+                set other [$neighbour getBBox]
+                if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$neighbour getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                        lappend eco_nets [$net getName]
+                    }
+                }
+            }
+        }
+    }
+}
+set eco_nets [lsort -unique $eco_nets]
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 967 "ECO: [llength $eco_nets] nets lose their wires."
+global_route -end_incremental
+
+set handle [open $::env(REPORTS_DIR)/eco_nets.txt w]
+puts $handle [join $eco_nets "\n"]
+close $handle
+orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
