@@ -147,7 +147,8 @@ def differentiate(y, start, stop, diff_taps):
 
 
 def skew_correct(y, d, coefficient, diff_taps):
-    return y - ((coefficient * d) >> SKEW_SHIFT[diff_taps])
+    shift = SKEW_SHIFT[diff_taps]
+    return y - ((coefficient * d + (1 << (shift - 1))) >> shift)
 
 
 def blend_weight(za, over_a, settings):
