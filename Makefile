@@ -12,13 +12,17 @@ ECO_SOURCE := build/$(ECO)/src
 ECO_RESULTS := build/flow/results/asap7/sogamoso_dfe/$(ECO)
 ECO_FLOW := $(MAKE) -f flow/Makefile FLOW_VARIANT=$(ECO) RTL_LIST=$(CURDIR)/$(ECO_SOURCE)/files.f
 
-.PHONY: ci ci-function ci-layout ci-model test-rtl bench units model-test reset-x scan-shift synth floorplan place cts route finish handoff own-checks signoff clean
+.PHONY: ci ci-eco ci-function ci-layout ci-model test-rtl bench units model-test reset-x scan-shift synth floorplan place cts route finish handoff own-checks eco-source eco eco-bench eco-units eco-own-checks signoff clean
 
 # CONTINUOUS INTEGRATION
 # The three groups share no files, so they run side by side: 6 threads each for the
 # sign-off function checks and the flow, the rest for the model and unit benches.
 ci:
-	$(MAKE) -j 3 ci-function ci-layout ci-model
+	$(MAKE) -j 4 ci-function ci-layout ci-model ci-eco
+
+# The ECO configuration's lock, design and bench on its patched copy.
+ci-eco: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 2 --out build/signoff/ci-eco
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/ci-function
@@ -72,9 +76,13 @@ eco: eco-source
 	$(ECO_FLOW) eco-apply
 	$(ECO_FLOW) eco-route NUM_CORES=12
 	$(ECO_FLOW) eco-finish
+	$(ECO_FLOW) eco-image
 
 eco-bench: eco-source
 	BENCH_ROOT=$(CURDIR)/$(ECO_SOURCE) tests/run_bench.sh
+
+eco-units: eco-source
+	$(ECO_SOURCE)/tests/units/run.sh
 
 # SIGN-OFF
 # The own checks all run even when one fails, and the target fails at the end if any did.
@@ -87,20 +95,44 @@ OWN_CHECKS := \
     "$(MAKE) reset-x" \
     "$(MAKE) scan-shift"
 
-own-checks:
-	@failed=0; for check in $(OWN_CHECKS); do \
+# The ECO's own checks take its patched copy, its synthesis and its database.
+ECO_OWN_CHECKS := \
+    "$(MAKE) eco-bench" \
+    "$(MAKE) eco-units" \
+    "$(ECO_FLOW) eco-netlist-bad" \
+    "$(ECO_FLOW) check-final" \
+    "$(ECO_FLOW) check-final-bad" \
+    "$(ECO_FLOW) clock-tree" \
+    "$(ECO_FLOW) clock-tree-bad" \
+    "tests/reset_x/run.sh $(ECO_RESULTS)/1_2_yosys.v" \
+    "tests/scan_shift/run.sh --self-check $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/scan_chains.txt"
+
+own-checks eco-own-checks:
+	@failed=0; for check in $(if $(filter eco-%,$@),$(ECO_OWN_CHECKS),$(OWN_CHECKS)); do \
 	    echo "== $$check"; $$check || { echo "FAILED: $$check"; failed=1; }; \
 	done; exit $$failed
 
-# Eight sign-off jobs take about an hour on the routed block. The views come first, because
-# sign-off compares them with the committed ones.
+# The release is rebuilt and signed off as before, and the ECO is made on its final database.
+# The two sign-off runs go side by side, six jobs each, and take about an hour. The views come
+# first, because sign-off compares them with the committed ones.
 signoff:
 	$(FLOW) finish
 	$(FLOW) handoff-views
+	$(MAKE) eco
+	$(ECO_FLOW) handoff-views
+	mkdir -p build/signoff
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 6 --record --out build/signoff/full > build/signoff/full.log 2>&1 & release=$$!; \
+	sleep 60; \
+	signoff run $(ECO_CONFIG) -j 6 --record --out build/signoff/$(ECO) > build/signoff/$(ECO).log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	tail -1 build/signoff/full.log build/signoff/$(ECO).log; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	$(FLOW) handoff-files || status=1; \
+	$(ECO_FLOW) handoff-files || status=1; \
+	$(ECO_FLOW) handoff-sdc || status=1; \
 	exit $$status
 
 clean:

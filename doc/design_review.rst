@@ -125,3 +125,54 @@ found, its severity, the fix now in the specification, and the test or run that 
      - medium
      - spines of at most eight RAMs, aimed 8 ps early and trimmed by each RAM's own buffer; the schedule timed on a wire model matched to run 021's routed tree
      - run 021 (correlation), run 022 (clock-tree check on the routed SPEF)
+
+ECO 1 review
+------------
+
+The ECO plan (specification section Functional ECO after release 1.0) and the changed parts of the
+interface were reviewed by reading and by scratch simulations of the planned ``reg_port`` before
+its RTL was written. The review found the rounding exact: 12,384 vectors for each ``DIFF_TAPS`` with
+ties and the largest coefficient, derivative and sample gave no mismatch, and ``z`` stays within 20
+bits. A random bench of ``cfg_rst_n`` alone gave no error at core and ``cfg_clk`` periods of
+0.888/8, 25/8, 30/8, 100/8, 8/1 and 0.888/1 ns, where release 1.0 fails at 25/8, 30/8, 100/8 and 8/1.
+The bench runs named below are those of the ECO's patched bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-1
+     - A ``cfg_rst_n`` pulse of 2 ns between two edges ends before the port's reset takes effect. A COMMAND write raised 6 ns later is accepted, cut by the reset without ``cfg_ack``, and accepted again after it, so one request released two snapshot buffers. With the pulse and the request in the same cycle the request is cut and never taken again.
+     - medium
+     - none in the RTL (release logic): the interface requires ``cfg_rst_n`` low for at least 3 ``cfg_clk`` cycles and ``cfg_req`` low meanwhile
+     - not tested: the bench holds ``cfg_rst_n`` low for 3 cycles, the shortest the interface allows
+   * - ECO-2
+     - ``cfg_rst_n`` rises 30 ps before an edge and the synchronizer's first flop takes the release one edge late, so the port's reset ends at 280 ns instead of 272 ns. A read raised in the first cycle after the release finds no low ``cfg_req`` in the 4-edge history and is never taken.
+     - medium
+     - none in the RTL (release logic): the interface asks for the first request no earlier than the second cycle after the release, and states the first-cycle case
+     - not tested: Verilator gives no late resolution; ``register_port`` runs raise the next request 1 and 8 cycles after the release
+   * - ECO-3
+     - The flush bound of 8 core and 8 ``cfg_clk`` cycles was counted from no stated point. From the release of a 0.3 ns pulse at nominal clocks the next request was accepted after 79.5 ns, against 71.1 ns.
+     - low
+     - bound counted from the rise of ``cfg_rst_n`` and derived: 6 core cycles plus 13 ``cfg_clk`` cycles
+     - ``register_port`` runs at every clock pair (the ``cfg_ack`` limit); the bound itself is not measured
+   * - ECO-4
+     - With ``core_clk`` at 30 ns a read finished 50 ps before ``core_rst_n`` fell and was acknowledged at 696 ns with the value from before the reset, while the interface said that a request is served again after a core reset.
+     - low
+     - the interface states the core reset's latency (3 core cycles) and both outcomes
+     - ``register_port`` core-reset sweep at every clock pair
+   * - ECO-5
+     - The unit bench of ``skew_corr``, the top bench's reference and the model still rounded down, so a patched ``skew_corr`` failed 8,041 of 20,001 unit vectors.
+     - low
+     - moot: the ECO leaves ``skew_corr`` as it is (ECO-6)
+     - ``make eco-units``
+   * - ECO-6
+     - With round-to-nearest, B sub-ADC 5 lagging 0.1 sample on live pulse returns enters the band at window 458, then climbs past it to 1,952 against an expected 956 (bench ``skew_live``). A small derivative gives a correction below half an LSB, which rounds to 0, so those samples keep the uncorrected skew in the sign statistic and the coefficient runs on until the large-derivative samples balance them.
+     - high
+     - none in ECO 1, which keeps the floor: round-to-nearest also failed the bench's table step on quiet returns (``estimator``). In the model, with ``SKEW_STEP`` = 8, a random rounding term kept B within the band in 3 of 3 seeds (1,128 to 1,352 at window 1,464), round-to-nearest ended at 424, 1,960 and 1,912, and a term taken from the sample's own bits held it near 136
+     - bench ``skew_live`` (a listed miss)

@@ -146,9 +146,17 @@ the lanes are busy (at most 3 core cycles to a free slot). The two clocks may ha
 as both run. The handshake waits on each side's synchronized levels only, so a slower core clock
 lengthens the access by about six core cycles and changes nothing else.
 
-Assertion of ``cfg_rst_n`` takes effect within 3 ``cfg_clk`` cycles, and release within 5. A request
-made while the port is in reset is ignored, and no ``cfg_ack`` is given. ``cfg_ack`` is withheld while
-the core is in reset, and the request waits.
+Assertion of ``cfg_rst_n`` takes effect within 3 ``cfg_clk`` cycles, and release within 5. The fabric
+must hold ``cfg_rst_n`` low for at least 3 ``cfg_clk`` cycles and keep ``cfg_req`` low while it is low.
+A shorter pulse can end before the reset takes effect, and the port can then take a request raised
+right after it and serve it twice, or cut it and never answer. The port tells a new request from one
+held over the reset by a low ``cfg_req`` at one of the 4 edges after the release, so the first
+request must be raised no earlier than the second cycle after ``cfg_rst_n`` rises. In the first cycle
+it is served too, except when the reset synchronizer takes the release one edge late, and then it
+is never taken. A request made while the port is in reset is ignored, and no ``cfg_ack`` is given.
+
+Assertion of ``core_rst_n`` takes effect in the core within 3 core cycles. From then until the core
+reset ends, ``cfg_ack`` is withheld and a request waits.
 
 .. list-table:: A reset during a register access
    :header-rows: 1
@@ -159,12 +167,15 @@ the core is in reset, and the request waits.
      - The port drops the request and sends a flush to the core, which ends the access without an
        acknowledge. An access that the core had begun is completed there (a write takes place, a
        read has no effect), and one it had not begun is never done. No ``cfg_ack`` is given for it.
-       After the release the port accepts no request until the core has seen the flush and its end,
-       which takes at most 8 core cycles and 8 ``cfg_clk`` cycles. A request raised in that time waits,
-       and is then served with its own fields.
+       After the release the port accepts no request until the core has seen the flush and its end.
+       That takes at most 6 core cycles plus 13 ``cfg_clk`` cycles from the rise of ``cfg_rst_n``
+       (release 5, flush out and back 3 and 3, its end out and back 3 and 3, clear and accept 2).
+       A request raised in that time waits, and is then served with its own fields.
    * - ``core_rst_n``
-     - The core side returns to idle and the request waits. After the core reset ends the request
-       is served again, so a write is done twice and a read returns the value after the reset.
+     - An access that the core has finished before the reset takes effect is acknowledged as usual,
+       with the data from before the reset. Otherwise the core side returns to idle and the request
+       waits. After the core reset ends the request is served again, so a write is done twice and
+       a read returns the value after the reset.
    * - both
      - Each rule applies on its own side. A request is served only after both resets have ended
        and the flush has completed.

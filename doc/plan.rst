@@ -130,15 +130,17 @@ Skew correction
 
 With ``k`` the coefficient of the sample's sub-ADC::
 
-    z = y - ((k * d + 2^(SKEW_SHIFT-1)) >>> SKEW_SHIFT)
+    z = y - ((k * d) >>> SKEW_SHIFT)
 
-The product is rounded to the nearest LSB, ties upward. A floor would take on average half an LSB
-more off samples with a falling derivative than off those with a rising one. On B's small codes that
-bias reaches the estimator as a sign(e) * sign(d) term that no skew causes, and it held a late B
-sub-ADC's coefficient near 0 (release 1.0 floors, and its bench run ``skew_live`` records the miss).
-The rounding term is a constant bit of the multiplier's sample row, so it adds no logic depth.
-Neither the sum nor ``z`` can overflow: ``|k * d|`` is below ``2^32``, the sum keeps ``SKEW_SHIFT + 20``
-bits, and ``z`` stays within 20 bits at the largest coefficient, derivative and sample.
+The product is floored. On B's small codes the floor takes on average half an LSB more off samples
+with a falling derivative than off those with a rising one, and that bias reaches the estimator as
+a sign(e) * sign(d) term that no skew causes. Rounding to nearest removes the bias but not the
+underlying fault: for a small derivative the correction is below half an LSB and rounds to 0, so
+those samples keep their skew in the sign statistic, and a late B sub-ADC's coefficient ran on to
+twice its value (ECO-6 in the design review). Both leave B's skew loop outside its tolerance on live
+returns, and the floor is kept because round-to-nearest also failed the bench's table step on quiet returns. A rounding term
+drawn at random in place of the constant would make the correction exact on average (see the
+design review).
 
 A sub-ADC that samples late by ``t`` sample periods reads ``y + t * dy/dn``, so its coefficient
 settles near ``t * 2^SKEW_SHIFT / gain``, or 7/8 of that when it is the only late one of its eight,
@@ -670,34 +672,32 @@ The figures come from run 001 of the run table.
 Functional ECO after release 1.0
 --------------------------------
 
-Release 1.0 is the RTL of a11abf6 on the routed database of commit 33f0110. Two functional faults
-of that RTL are fixed by one ECO on that database (``eco1``), and the release itself still rebuilds
-unchanged.
+Release 1.0 is the RTL of a11abf6 on the routed database of commit 33f0110. One functional fault of
+that RTL is fixed by an ECO on that database (``eco1``), and the release itself still rebuilds
+unchanged. The other, B's skew loop on live returns, is not fixed (see Skew correction).
 
-* Skew rounding. ``skew_corr`` floors ``k * d``, and the bias holds a late B sub-ADC's coefficient
-  near 0 (see Skew correction). The fix clears bit ``SKEW_SHIFT - 1`` of the constant low part of the
-  sample row in the compressor tree, which turns the floor into round-to-nearest at no added depth.
 * Register port after a ``cfg_rst_n``. The port dropped its request level at reset and accepted the
   next request four ``cfg_clk`` edges after the release. With ``core_clk`` at 30 ns the core never
   saw the low between the two requests, served the cut write under the new request and acknowledged
   the new read with the write's data. The fix adds a flush level. ``cfg_rst_n`` sets it and drops
-  the request; ``reg_port`` passes it into the core through its own ``sync_bit``, where it masks the
-  request, so the core ends any access as cancelled and drops ``done``. The core's synchronized flush
-  comes back through a second ``sync_bit``. The port clears the flush once it sees that answer, and
-  accepts a request only after the answer has gone low again. By then the core has sampled the
-  request low on at least two edges, so its request synchronizer holds no stale high, whatever the
-  ratio of the clocks.
+  the request; ``reg_port`` passes it into the core through its own ``sync_bit``, and the core's
+  synchronized flush comes back through a second one. The port clears the flush once it sees that
+  answer, and accepts a request only after the answer has gone low again. The request stays low for
+  that whole round trip, so the core samples it low on at least two edges, ends any access as
+  cancelled and drops ``done``, and its request synchronizer holds no stale high, whatever the ratio
+  of the clocks.
 
 We keep the patched RTL and bench as patches in ``eco/``, applied by make to a copy under
 ``build/eco1/``. The netlist change is found by synthesizing the patched copy with the release's
-settings and comparing it with the release's synthesized netlist gate by gate, each gate named by
-its function and inputs down to registers and ports. Only gates whose function is new are copied
-into the routed database, where they replace the old gates in front of the changed registers. Gates
-left without loads are removed. The new flops are plain DFFHQN cells and stay off the scan chains:
+settings and simulating the release's synthesized netlist, the patched one and the routed one on
+the same 4,096 random patterns at registers, macros and ports. A register input whose values differ
+gets the patched cone, copied down to nets that the routed netlist already carries with the same
+values, and the patched routed netlist is simulated again against the patched one. Equal values
+are no proof, and sign-off's equivalence check then proves the result. Gates left without loads
+are removed. The new flops are plain DFFHQN cells and stay off the scan chains:
 four ``sync_bit`` flops and the port's flush and drain flops. They are listed in the ECO's run record.
 
 In the database, no existing cell moves. New cells are placed at the centre of the pins that they
 connect and legalized alone. Setup and hold are repaired on the nets that the ECO touched, the
 touched nets are routed again by incremental global and detailed routing, and fill is put back. The
-skew change lies in the first cycle of the skew multiply, whose timing the ECO's own sign-off judges.
-The register port's new paths run at 125 MHz.
+register port's new paths run at 125 MHz.

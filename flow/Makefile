@@ -169,7 +169,9 @@ views-record:
 
 handoff: handoff-views handoff-files
 
-handoff-files: $(RESULTS_DIR)/6_final.gds $(RESULTS_DIR)/6_final.v
+# The final files are named by the database only: an ECO variant has none of the stages that the
+# flow's own rules for them would rebuild.
+handoff-files: $(RESULTS_DIR)/6_final.odb
 	cp $(RESULTS_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
@@ -277,7 +279,7 @@ ECO_BASE = ../base
 ECO_RELEASE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ECO_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*)))
 
-.PHONY: eco-netlist eco-apply eco-route eco-finish
+.PHONY: eco-netlist eco-apply eco-route eco-finish eco-image
 eco-netlist: $(RESULTS_DIR)/1_2_yosys.v $(ECO_RELEASE)/1_2_yosys.v $(ECO_RELEASE)/6_final.v
 	mkdir -p $(OBJECTS_DIR) $(REPORTS_DIR)
 	python3 $(FLOW_DIR)/scripts/eco_netlist.py --released $(ECO_RELEASE)/1_2_yosys.v \
@@ -330,5 +332,53 @@ eco-route:
 	done; \
 	exit 1
 
+eco-image: $(RESULTS_DIR)/6_final.odb
+	$(OPENROAD_EXE) -python $(FLOW_DIR)/scripts/layout_image.py --odb $< --mark $(REPORTS_DIR)/eco_cells.txt \
+	    --png $(REPORTS_DIR)/eco_final.png
+
 eco-finish:
 	$(MAKE) -f $(PROJECT_DIR)/flow/Makefile FLOW_VARIANT=$(FLOW_VARIANT) do-6_report do-gds
+
+# RESOLVED HAND-OFF SDC
+# One SDC for each mode and corner with the port budgets' reference pins named, and the port
+# slacks of flat timing under it compared with those under the project's SDC: they must be equal.
+RESOLVED_DIR = $(HANDOFF_DIR)/sdc
+.PHONY: handoff-sdc
+handoff-sdc: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
+	mkdir -p $(RESOLVED_DIR)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        case $$corner in slow) name=ss; libraries="$(SLOW_LIB_FILES)";; fast) name=ff; libraries="$(FAST_LIB_FILES)";; esac; \
+	        stem=$(RESOLVED_DIR)/$(DESIGN_NAME)_$${mode}_$$name; \
+	        RESOLVE_LIBS="$$libraries" RESOLVE_NETLIST=$(RESULTS_DIR)/6_final.v RESOLVE_SPEF=$(RESULTS_DIR)/6_final.spef \
+	        RESOLVE_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc RESOLVE_CORNER=$$name RESOLVE_RUN="$(VIEW_RUN)" \
+	        RESOLVE_OUTPUT=$$stem.sdc $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/write_resolved_sdc.tcl \
+	            > $$stem.log 2>&1 || { tail $$stem.log; exit 1; }; \
+	        grep "^RESOLVED" $$stem.log; \
+	        for sdc in $(PROJECT_DIR)/constraints/$$mode.sdc $$stem.sdc; do \
+	            case $$sdc in *constraints*) run=project;; *) run=resolved;; esac; \
+	            VIEWS_SDC=$$sdc VIEWS_MODE=$$mode VIEWS_CORNER=$$name VIEWS_LIBS="$$libraries" \
+	            VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SLACKS=$$stem.$$run.tsv \
+	                $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/read_views_timing.tcl > $$stem.$$run.log 2>&1 \
+	                || { tail $$stem.$$run.log; exit 1; }; \
+	        done; \
+	        if ! cmp -s <(sort $$stem.project.tsv) <(sort $$stem.resolved.tsv); then \
+	            echo "$$mode $$name: port slacks differ under the resolved SDC"; exit 1; \
+	        fi; \
+	        echo "$$mode $$name: $$(wc -l < $$stem.project.tsv) port slacks equal under the resolved SDC"; \
+	    done; \
+	done
+	# Bad case: core_clk's reference moved to another register must change the slacks.
+	stem=$(RESOLVED_DIR)/$(DESIGN_NAME)_func_ss; \
+	pin=$$(grep -o "reference_pin \[get_pins {[^}]*}\]" $$stem.sdc | head -1 | sed 's/.*{\(.*\)}.*/\1/'); \
+	sed "s|{$$pin}|{u_reg_file.done\$$_SDFFE_PP0P_/CLK}|" $$stem.sdc > $$stem.bad.sdc; \
+	cmp -s $$stem.sdc $$stem.bad.sdc && { echo "handoff-sdc: the bad case changed nothing"; exit 1; }; \
+	VIEWS_SDC=$$stem.bad.sdc VIEWS_MODE=func VIEWS_CORNER=ss VIEWS_LIBS="$(SLOW_LIB_FILES)" \
+	VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SLACKS=$$stem.bad.tsv \
+	    $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/read_views_timing.tcl > $$stem.bad.log 2>&1 \
+	    || { tail $$stem.bad.log; exit 1; }; \
+	if cmp -s <(sort $$stem.project.tsv) <(sort $$stem.bad.tsv); then \
+	    echo "handoff-sdc: a wrong reference pin gave the same port slacks"; exit 1; \
+	fi; \
+	echo "func ss: a wrong core_clk reference pin changes the port slacks, as it must"; \
+	rm $$stem.bad.*

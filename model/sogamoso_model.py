@@ -147,8 +147,7 @@ def differentiate(y, start, stop, diff_taps):
 
 
 def skew_correct(y, d, coefficient, diff_taps):
-    shift = SKEW_SHIFT[diff_taps]
-    return y - ((coefficient * d + (1 << (shift - 1))) >> shift)
+    return y - ((coefficient * d) >> SKEW_SHIFT[diff_taps])
 
 
 def blend_weight(za, over_a, settings):

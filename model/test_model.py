@@ -37,8 +37,7 @@ def scalar_reference(stream_a, stream_b, tables, skews, settings):
         for index in range(length):
             derivative = sum(coefficient * (at(index + tap) - at(index - tap))
                              for tap, coefficient in enumerate(coefficients, start=1))
-            product = skews[converter][index % 8] * derivative
-            result.append(values[index] - floor_shift(product + (1 << (skew_shift - 1)), skew_shift))
+            result.append(values[index] - floor_shift(skews[converter][index % 8] * derivative, skew_shift))
         return result
 
     za = skew_corrected(corrected(stream_a, 0), 0)

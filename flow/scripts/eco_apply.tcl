@@ -173,6 +173,9 @@ foreach name $eco_nets {
 utl::info FLW 967 "ECO: [llength $eco_nets] nets lose their wires."
 global_route -end_incremental
 
+set handle [open $::env(REPORTS_DIR)/eco_cells.txt w]
+puts $handle [join [lmap inst [concat $new_insts $repair_insts] { $inst getName }] "\n"]
+close $handle
 set handle [open $::env(REPORTS_DIR)/eco_nets.txt w]
 puts $handle [join $eco_nets "\n"]
 close $handle

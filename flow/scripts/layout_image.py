@@ -17,6 +17,7 @@ COLOURS = {
     "band": (120, 150, 230),
     "strap": (200, 50, 50),
     "pin": (0, 0, 0),
+    "marked": (230, 0, 160),
 }
 
 
@@ -37,7 +38,11 @@ def main():
     parser = argparse.ArgumentParser(description="Small picture of a placed database")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--png", required=True)
+    parser.add_argument("--mark", help="file of instance names to draw in the marked colour, one a line")
     args = parser.parse_args()
+    marked = set()
+    if args.mark:
+        marked = {line.strip() for line in open(args.mark) if line.strip()}
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
@@ -86,6 +91,17 @@ def main():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 fill(box, COLOURS["pin"], 1.0, 3)
+
+    # Marked cells are drawn last and larger than they are, so that single cells show.
+    for name in sorted(marked):
+        inst = block.findInst(name)
+        if inst is None:
+            raise SystemExit(f"layout_image: no instance {name}")
+        box = inst.getBBox()
+        centre_x = (box.xMin() + box.xMax()) // 2
+        centre_y = (box.yMin() + box.yMax()) // 2
+        half = int(0.8 / scale)
+        fill(odb.Rect(centre_x - half, centre_y - half, centre_x + half, centre_y + half), COLOURS["marked"])
     write_png(args.png, pixels, WIDTH, height)
 
 
