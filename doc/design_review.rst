@@ -174,5 +174,10 @@ The bench runs named below are those of the ECO's patched bench.
    * - ECO-6
      - With round-to-nearest, B sub-ADC 5 lagging 0.1 sample on live pulse returns enters the band at window 458, then climbs past it to 1,952 against an expected 956 (bench ``skew_live``). A small derivative gives a correction below half an LSB, which rounds to 0, so those samples keep the uncorrected skew in the sign statistic and the coefficient runs on until the large-derivative samples balance them.
      - high
-     - none in ECO 1, which keeps the floor: round-to-nearest also failed the bench's table step on quiet returns (``estimator``). In the model, with ``SKEW_STEP`` = 8, a random rounding term kept B within the band in 3 of 3 seeds (1,128 to 1,352 at window 1,464), round-to-nearest ended at 424, 1,960 and 1,912, and a term taken from the sample's own bits held it near 136
+     - none in ECO 1, which keeps the floor because round-to-nearest does not track either. In the model, with ``SKEW_STEP`` = 8, a random rounding term kept B within the band in 3 of 3 seeds (1,128 to 1,352 at window 1,464), round-to-nearest ended at 424, 1,960 and 1,912, and a term taken from the sample's own bits held it near 136
      - bench ``skew_live`` (a listed miss)
+   * - ECO-7
+     - The flush moves the times of the register accesses after ``cfg_rst_n``, and the bench's quiet-scene step of ``estimator`` then sees 2 of A's busy-segment entries and none of B's move, where it asks for at least one of each. The release bench fails the same way on the ECO's RTL. The step gets only about three decisions in 195 windows, and on the release RTL with the skew coefficients set to 0 before it, seed 1 fails it too.
+     - medium
+     - none: the step is kept as it is, and the run is a listed miss of the ECO configuration
+     - bench ``estimator`` (a listed miss)

@@ -672,6 +672,36 @@ up to 306 ps more optimistically. We recommend that the SoC times hold at the bl
 with the routed netlist and SPEF, or keeps 45 ps at SS and 25 ps at FF of hold margin on the
 block's outputs and inputs when it times through the views.
 
+For hold at the block's edge we also keep hold-only views, ``views/hold/sogamoso_dfe_<mode>_<corner>_hold.lib``.
+``make -f flow/Makefile views-hold`` writes them from the committed views and flat timing of the
+routed block. Each clock-to-output arc is lowered so that the top, after the SDC's early derate,
+sees flat timing's earliest arrival of that port and edge, and each input hold constraint is raised
+by the amount the committed view is optimistic for that port and edge. Setup read through them is
+optimistic, which their header states. They are kept in a folder of their own, because sign-off
+compares every Liberty view directly under ``views/`` with one that the hand-off rebuilds. ``views-read-hold`` times
+them as ``views-read`` does and fails if any port reads hold more than 1 ps better than flat
+timing. ``views-read-hold-bad`` requires the committed views to fail that comparison. On the
+routed netlist of the table above, the largest hold differences became these:
+
+.. list-table:: Hold-only views against flat timing, largest difference in ps (positive: the view is optimistic)
+   :header-rows: 1
+
+   * - check
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - input hold
+     - +0.1
+     - +0.1
+     - +0.1
+     - +0.1
+   * - output hold
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+
 Not checked
 -----------
 

@@ -138,7 +138,7 @@ a sign(e) * sign(d) term that no skew causes. Rounding to nearest removes the bi
 underlying fault: for a small derivative the correction is below half an LSB and rounds to 0, so
 those samples keep their skew in the sign statistic, and a late B sub-ADC's coefficient ran on to
 twice its value (ECO-6 in the design review). Both leave B's skew loop outside its tolerance on live
-returns, and the floor is kept because round-to-nearest also failed the bench's table step on quiet returns. A rounding term
+returns, so ECO 1 changes no datapath logic and the floor is kept. A rounding term
 drawn at random in place of the constant would make the correction exact on average (see the
 design review).
 

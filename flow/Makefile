@@ -382,3 +382,70 @@ handoff-sdc: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
 	fi; \
 	echo "func ss: a wrong core_clk reference pin changes the port slacks, as it must"; \
 	rm $$stem.bad.*
+
+# HOLD VIEWS
+# Hold-only companions of the committed Liberty views, with each clock-to-output arc moved to
+# flat timing's earliest arrival and each input hold constraint raised by the view's optimism.
+# They are written to a hold folder beside the views, because sign-off compares every
+# views/sogamoso_dfe_*.lib with a copy that the hand-off rebuilds.
+VIEWS_HOLD_DIR = $(REPORTS_DIR)/views_hold
+VIEWS_HOLD_LIMIT = 1.0
+WRITE_HOLD_VIEWS = VIEWS_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc VIEWS_MODE=$$mode VIEWS_CORNER=$$name \
+    VIEWS_LIBS="$$libraries" $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/write_hold_views.tcl
+CHECK_HOLD_VIEWS = VIEWS_MODE=$$mode VIEWS_CORNER=$$name VIEWS_CHECK_LIMIT=$(VIEWS_HOLD_LIMIT) \
+    VIEWS_CHECK_FLAT=$$stem.flat.tsv $(OPENSTA_EXE) -no_init -exit $(FLOW_DIR)/scripts/write_hold_views.tcl
+
+.PHONY: views-hold views-read-hold views-read-hold-bad
+views-hold:
+	mkdir -p $(VIEWS_HOLD_DIR)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        case $$corner in slow) name=ss; libraries="$(SLOW_LIB_FILES)";; fast) name=ff; libraries="$(FAST_LIB_FILES)";; esac; \
+	        stem=$(VIEWS_HOLD_DIR)/$${mode}_$$name; \
+	        view=$(VIEWS_DIR)/$(DESIGN_NAME)_$${mode}_$$name.lib; \
+	        test -f $$view || { echo "views-hold: no $$view"; exit 1; }; \
+	        mkdir -p $(VIEWS_DIR)/hold; \
+	        VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SLACKS=$$stem.flat.tsv \
+	            $(READ_VIEWS_TIMING) > $$stem.flat.log 2>&1 || { tail $$stem.flat.log; exit 1; }; \
+	        VIEWS_LIB=$$view VIEWS_TOP=$$stem.top.v VIEWS_SLACKS=$$stem.view.tsv VIEWS_FLAT_SLACKS=$$stem.flat.tsv \
+	            $(READ_VIEWS_TIMING) > $$stem.view.log 2>&1 || { tail $$stem.view.log; exit 1; }; \
+	        VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_EDGES=$$stem.flat.edges \
+	            $(WRITE_HOLD_VIEWS) > $$stem.flat_edges.log 2>&1 || { tail $$stem.flat_edges.log; exit 1; }; \
+	        VIEWS_LIB=$$view VIEWS_TOP=$$stem.top.v VIEWS_EDGES=$$stem.view.edges VIEWS_FLAT_EDGES=$$stem.flat.edges \
+	        VIEWS_HOLD_LIB=$(VIEWS_DIR)/hold/$(DESIGN_NAME)_$${mode}_$${name}_hold.lib \
+	            $(WRITE_HOLD_VIEWS) > $$stem.write.log 2>&1 || { tail $$stem.write.log; exit 1; }; \
+	        grep "^VIEWS HOLD" $$stem.write.log; \
+	    done; \
+	done
+
+# Each hold view timed as a cell against the flat timing of views-hold. Hold at every port must
+# be within VIEWS_HOLD_LIMIT ps of flat timing or more pessimistic.
+views-read-hold:
+	failed=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        case $$corner in slow) name=ss; libraries="$(SLOW_LIB_FILES)";; fast) name=ff; libraries="$(FAST_LIB_FILES)";; esac; \
+	        stem=$(VIEWS_HOLD_DIR)/$${mode}_$$name; \
+	        VIEWS_LIB=$(VIEWS_DIR)/hold/$(DESIGN_NAME)_$${mode}_$${name}_hold.lib VIEWS_TOP=$$stem.hold_top.v \
+	        VIEWS_SLACKS=$$stem.hold.tsv VIEWS_FLAT_SLACKS=$$stem.flat.tsv \
+	            $(READ_VIEWS_TIMING) > $$stem.hold.log 2>&1 || { tail $$stem.hold.log; exit 1; }; \
+	        grep "^VIEWS .* hold " $$stem.hold.log; \
+	        VIEWS_CHECK_VIEW=$$stem.hold.tsv $(CHECK_HOLD_VIEWS) || failed=1; \
+	    done; \
+	done; \
+	exit $$failed
+
+# The committed views, from the same run of views-hold, must fail the same comparison.
+views-read-hold-bad:
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        case $$corner in slow) name=ss;; fast) name=ff;; esac; \
+	        stem=$(VIEWS_HOLD_DIR)/$${mode}_$$name; \
+	        test -s $$stem.view.tsv || { echo "views-read-hold-bad: no $$stem.view.tsv, run views-hold"; exit 1; }; \
+	        if VIEWS_CHECK_VIEW=$$stem.view.tsv $(CHECK_HOLD_VIEWS) > $$stem.bad.log; then \
+	            cat $$stem.bad.log; echo "$$mode $$name: the committed view passed the hold comparison"; exit 1; \
+	        fi; \
+	        grep "^VIEWS HOLD FAIL .* most optimistic" $$stem.bad.log || { cat $$stem.bad.log; exit 1; }; \
+	        echo "$$mode $$name: the committed view fails the hold comparison, as it must"; \
+	    done; \
+	done

@@ -1,5 +1,5 @@
 diff --git a/tb/notes.rst b/tb/notes.rst
-index a1b1e9b..1c5c938 100644
+index a1b1e9b..09b646b 100644
 --- a/tb/notes.rst
 +++ b/tb/notes.rst
 @@ -5,62 +5,141 @@ Clock periods
@@ -149,8 +149,9 @@ index a1b1e9b..1c5c938 100644
 +     - ECO RTL
 +   * - 0.888
 +     - 8
-+     - pass
-+     - pass
+      - pass
+      - pass
+-   * - 22 to 28 ns
 +   * - 25
 +     - 8
 +     - fails (8 errors, next request in cycle 1)
@@ -161,15 +162,6 @@ index a1b1e9b..1c5c938 100644
 +     - pass
 +   * - 100
 +     - 8
-+     - fails (148 errors)
-+     - pass
-+   * - 0.888
-+     - 0.5
-      - pass
-      - pass
--   * - 22 to 28 ns
-+   * - 25
-+     - 2
 +     - fails (148 errors)
       - pass
 -     - fails (3 to 24 errors)
@@ -183,6 +175,14 @@ index a1b1e9b..1c5c938 100644
 -holds only up to a core period of about 28 ns (about 3.5 ``cfg_clk`` periods). This is a limit of
 -the design, not of the bench. Sign-off's bench takes twelve runs, so it has the 25 ns run, and the
 -failing 30 ns run is in tb/runs.txt, which ``make bench`` runs, as a known miss.
++   * - 0.888
++     - 0.5
++     - pass
++     - pass
++   * - 25
++     - 2
++     - fails (148 errors)
++     - pass
 +
 +With the release RTL, the first read after a cut write returns 0 or the previous ``OVERLAP`` value,
 +and the write after a cut ``KNEE_HI`` read is acknowledged with ``cfg_rdata`` 0x3D0, the data of
@@ -191,7 +191,7 @@ index a1b1e9b..1c5c938 100644
  
  Survivors that are equivalent at the ports
  ------------------------------------------
-@@ -118,40 +197,67 @@ With ``~rst`` stuck at 1 in ``g_lane[3].u_lane_a.host_stage``, the flop loads
+@@ -118,40 +197,73 @@ With ``~rst`` stuck at 1 in ``g_lane[3].u_lane_a.host_stage``, the flop loads
  
  The same holds for every lane. The two mutants need no new test.
  
@@ -244,6 +244,19 @@ index a1b1e9b..1c5c938 100644
 +     - release 1.0
 +     - never
 +     -
++     - 8
++     - 32
++   * - B, 0.1 sample
++     - round-to-nearest trial
++     - window 458
++     - 464 to 1952
++     - 608
++     - 1936
++   * - A, 0.05 sample
++     - release 1.0
++     - never
++     -
++     - 16
       - 8
 -     - 956
 -     - 640
@@ -258,19 +271,6 @@ index a1b1e9b..1c5c938 100644
 -(two seeds). With the correction rounded to nearest instead, it reaches 664 and 480. With the floor,
 -A sub-ADC 5 with a lag of 0.05 samples on the same scene also stays within a step of 0. The dense, wide pulses of the A check give
 -derivatives large enough that the bias does not matter there.
-+     - 32
-+   * - B, 0.1 sample
-+     - round-to-nearest trial
-+     - window 458
-+     - 464 to 1952
-+     - 608
-+     - 1936
-+   * - A, 0.05 sample
-+     - release 1.0
-+     - never
-+     -
-+     - 16
-+     - 8
 +   * - A, 0.05 sample
 +     - round-to-nearest trial
 +     - window 112
@@ -283,12 +283,18 @@ index a1b1e9b..1c5c938 100644
 +It then climbed on past the band (1416 at window 1040) and levelled off near 1900, twice the
 +expected value. A run of 2400 windows with seed 2 went the same way, reached the coefficient limit
 +of 2047 and left B's coefficients summing to -113. A's coefficient rose within 112 windows and then
-+wandered between about 40% and 90% of its expected value. That trial also failed ``test=estimator``
-+in the quiet scene, which asks that the busy segment of each converter end with at least one entry
-+off the ideal line: 2 of A's entries and none of B's moved (seed 1). That step is sensitive to the
-+noise, because the busy segment gets only about three decisions in 195 windows. With the release
-+RTL and the skew coefficients set to 0 before the quiet scene, seed 1 also ends with no entry of A
-+moved.
++wandered between about 40% and 90% of its expected value.
++
++Estimator run on the ECO's RTL
++------------------------------
++
++The ECO's RTL fails ``test=estimator``, with this bench and with the release bench alike. The
++failing step is the quiet scene, which asks that the busy segment of each converter end with at
++least one entry off the ideal line. On the ECO's RTL 2 of A's entries and none of B's moved
++(seed 1). The flush moves the register accesses after ``cfg_rst_n``, and the step is sensitive to
++such a shift, because the busy segment gets only about three decisions in 195 windows. With the
++release RTL and the skew coefficients set to 0 before the quiet scene, seed 1 also ends with no
++entry of A moved. The step is left as it is, and the run is a miss on the ECO's RTL.
 diff --git a/tb/runs.txt b/tb/runs.txt
 index f7d7835..335e193 100644
 --- a/tb/runs.txt
