@@ -297,14 +297,18 @@ def check_bands(block):
     return not problems, "; ".join(problems[:6]) or detail
 
 
-def check_scan(block):
+def check_scan(block, off_scan):
     plain = [i.getName() for i in block.getInsts()
              if re.match(r"DFF", i.getMaster().getName()) and not i.getName().startswith("u_reset_")]
     scan = sum(1 for i in block.getInsts() if i.getMaster().getName().startswith("SDFH"))
-    detail = f"{scan} SDFH flops, {len(plain)} plain flops outside reset_sync"
-    if plain:
-        detail += f" ({plain[:3]})"
-    return scan > 0 and not plain, detail
+    unlisted = sorted(set(plain) - off_scan)
+    missing = sorted(off_scan - set(plain))
+    detail = f"{scan} SDFH flops, {len(plain)} plain flops outside reset_sync, {len(off_scan)} listed off scan"
+    if unlisted:
+        detail += f", not listed: {unlisted[:3]}"
+    if missing:
+        detail += f", listed but not plain flops: {missing[:3]}"
+    return scan > 0 and not unlisted and not missing, detail
 
 
 # SCAN CHAINS
@@ -418,7 +422,11 @@ def main():
     parser.add_argument("--synth-stat", required=True)
     parser.add_argument("--lib-dir", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--off-scan", help="plain flops that an ECO keeps off the chains, one a line")
     args = parser.parse_args()
+    off_scan = set()
+    if args.off_scan:
+        off_scan = {line.strip() for line in open(args.off_scan) if line.strip()}
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)
@@ -433,7 +441,7 @@ def main():
     checks.run("macro_orientation", check_orientation, block)
     checks.run("routing_layers", check_layers, block, args.config)
     checks.run("m7_bands", check_bands, block)
-    checks.run("scan_flops", check_scan, block)
+    checks.run("scan_flops", check_scan, block, off_scan)
     checks.run("scan_chains", check_chains, block)
     print(f"check_floorplan: {checks.failed} failed")
     # openroad -python reports any SystemExit, even 0, as an error, so leave without one.

@@ -31,3 +31,12 @@ max = 105
 [[goal]]
 figure = "nets_rerouted"
 max = 1200
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/eco1/sogamoso_dfe.lef"
+built = "build/handoff/eco1/sogamoso_dfe.lef"
+
+[[rebuilt]]
+committed = "views/eco1/sogamoso_dfe_*.lib"
+built = "build/handoff/eco1/views/sogamoso_dfe_*.lib"
