@@ -702,6 +702,30 @@ routed netlist of the table above, the largest hold differences became these:
      - +0.0
      - +0.0
 
+Release 1.1 views and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is the ECO 1 database. Its hand-off is written by ``make -f flow/Makefile
+FLOW_VARIANT=eco1 handoff`` into ``build/handoff/eco1``, and its LEF, Liberty views, hold-only views
+and arrival table are kept under ``views/eco1/``, written from run 024's database. The ECO changes
+no pin, the outline or the clock tree's cells, so the LEF equals release 1.0's apart from its first
+line, and the Liberty views differ only in the arcs of the register port.
+
+The hand-off SDCs source the sign-off tool's script for ``at_mean_arrival`` and so read only where
+that tool is installed. ``make -f flow/Makefile FLOW_VARIANT=eco1 handoff-sdc`` writes one SDC for
+each mode and corner into ``build/handoff/eco1/sdc`` with the reference register of each clock
+named in place of the call, for example::
+
+    set core_outside [list -clock core_clk -reference_pin [get_pins {u_lms.g_conv[0].slp[0][4]$_SDFFCE_PN0P_/CLK}]]
+
+These read in any STA. The reference pins differ between SS and FF, because the register nearest
+the mean arrival is not the same at both corners, so the SDC of the corner being timed must be
+used. The same target times the routed block flat under both SDCs and requires every port slack to
+be equal, which it was for all 540 ports in functional mode and 544 in shift mode at SS and FF
+(run 024). Flat timing under the project SDC equals sign-off's output slacks within 0.3 ps in
+functional mode and 2 ps in shift (run 023). A wrong reference pin must change the slacks, and the
+target checks that too.
+
 Not checked
 -----------
 

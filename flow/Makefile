@@ -372,8 +372,9 @@ handoff-sdc: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
 	done
 	# Bad case: core_clk's reference moved to another register must change the slacks.
 	stem=$(RESOLVED_DIR)/$(DESIGN_NAME)_func_ss; \
-	pin=$$(grep -o "reference_pin \[get_pins {[^}]*}\]" $$stem.sdc | head -1 | sed 's/.*{\(.*\)}.*/\1/'); \
-	sed "s|{$$pin}|{u_reg_file.done\$$_SDFFE_PP0P_/CLK}|" $$stem.sdc > $$stem.bad.sdc; \
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    print(re.sub(r"(-clock core_clk -reference_pin \[get_pins \{)[^}]*", r"\g<1>u_reg_file.done$$_SDFFE_PP0P_/CLK", text), end="")' \
+	    $$stem.sdc > $$stem.bad.sdc; \
 	cmp -s $$stem.sdc $$stem.bad.sdc && { echo "handoff-sdc: the bad case changed nothing"; exit 1; }; \
 	VIEWS_SDC=$$stem.bad.sdc VIEWS_MODE=func VIEWS_CORNER=ss VIEWS_LIBS="$(SLOW_LIB_FILES)" \
 	VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SLACKS=$$stem.bad.tsv \

@@ -8,24 +8,33 @@ A background sign-error LMS estimator keeps the 16 tables, 16 skew coefficients,
 B's offset up to date from live returns. The block is one flat level, `sogamoso_dfe`, in ASAP7 at
 1.125 GHz, with 16 table RAMs and two snapshot RAMs.
 
-![Routed block, run 022, which run 023 reproduced exactly](runs/022-final.png)
+![Routed block after ECO 1, run 024, the ECO's cells in magenta](runs/024-eco1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
 [doc/design_review.rst](doc/design_review.rst) and the integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
-**Release 1.0, not signed off.** Release 1.0 is tag `v1.0`, whose design, flow and views are
-those of commit 33f0110. The commits after it add the run's record, the documents and the
-measured arrival table, and change no input of the database or of the views. Its
-figures come from run 023, `make signoff RUN=023` on a clean clone of commit 33f0110 with an
-empty build folder (flow to GDS,
-the hand-off views, a full `signoff` run in both modes at SS, TT and FF, and the own checks).
-`signoff` gave `SIGNOFF PASS sogamoso_dfe: 28 passed`, its rebuilt check included, and every own
-check passed except `make bench`, whose two failing runs are the listed misses of signoff/pending:
-B's skew loop does not converge on live returns, and the register handshake fails with a core
-clock slower than about 28 ns. The block is therefore not signed off. The hand-off views are in
-[views/](views/), and the integration notes say how to use them.
+## Releases
+
+| version | design | commit | run | verdict | signed off |
+|---|---|---|---|---|---|
+| 1.0 | frozen RTL of a11abf6, database and views of 33f0110 | d441af0 | 023 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `make bench` fails its two listed runs | no |
+| 1.1 | release 1.0 with ECO 1 (eco/eco1) on its final database | the commit that carries this table | 024 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench` | no |
+
+A clone carries no tags, so the releases are named here by commit. ECO 1 fixes the register port
+after a `cfg_rst_n` at any ratio of the clocks. It leaves the skew correction as it was, because
+rounding its product to nearest did not bring B's skew loop within tolerance either. Release 1.1 is
+not signed off: the ECO configuration's estimator run fails, so coverage, mutants and gate
+simulation are not judged, the ECO added 145 cells against the plan's 140, and the skew loops of
+both converters still miss their tolerance on live returns. All of these stand in signoff/pending.
+
+Run 024 is `make signoff` on a fresh clone. It did not build the release database again: run 023's
+flow results were copied in with their dates set after the checkout's, the release's flow inputs
+being those of 33f0110, and run 023 had rebuilt them from a clean checkout identical to run 022.
+`make signoff` rebuilt the ECO on it from eco/eco1, wrote both configurations' views and signed
+off both. Its record is [runs/024-release-1.1.rst](runs/024-release-1.1.rst). The views of release
+1.0 are in [views/](views/) and those of release 1.1 in [views/eco1/](views/eco1/).
 
 ## RTL freeze
 
@@ -36,50 +45,61 @@ Later RTL changes go in as ECOs.
 
 ## Targets
 
-Figures come from run 023, `make signoff RUN=023` on a clean clone of commit 33f0110 with
-`signoff` 1.6d (`-j 8 --record`, runs/signoff.csv), unless the last column names another run.
-The RTL is that of a11abf6.
+Figures are those of release 1.1, the ECO 1 database of run 024 (`signoff` 1.6d, `-j 6
+--record`, runs/signoff.csv), with release 1.0's from runs 023 and 024 where they differ. The RTL
+is that of a11abf6 with eco/eco1/rtl.patch.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| throughput | at least 4.5 GS/s | 4.5045 GS/s | bench `workload`, `signoff` bench check |
-| latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | bench `workload` |
-| setup, func | met at SS and FF | +1.6 ps at SS, +275 ps at FF | `signoff` slack |
-| hold, func | met at SS and FF | +7.6 ps at SS, +4.7 ps at FF | same |
-| setup, shift | met at SS and FF | +394 ps at SS, +644 ps at FF | same |
-| hold and removal, shift | met at SS and FF | hold +7.6 ps at SS, +4.7 ps at FF; removal +76.6 ps at SS, +27.9 ps at FF | same |
-| slew, capacitance | Liberty and SDC limits | none over | `signoff` electrical |
-| hold buffers | under 10% of standard-cell area | 1,417 buffers, 0.97% of 10,645 um2 (`scripts/check_cells.py`) | final database |
-| SLVT share | at most 25% of cells | 15.6% of 79,338 cells | same |
-| `core_clk` insertion delay | at most 350 ps | 320.1 ps latest, 300.5 ps mean (`scripts/check_clock_tree.tcl`, routed SPEF at SS) | final database |
-| skew outside the schedule | at most 80 ps | 47.7 ps | same |
-| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | worst member and mean: tables +7.4 (mean -55.9), snapshot +3.7, gain ratio +9.9, LMS counters +7.0 (mean -0.3), pending updates -10.1 | same |
-| static IR drop | 3% per rail | 1.73% VDD (12.1 mV), 1.55% VSS; estimate, RAM power from Liberty and the specification's figures | `signoff` ir |
-| DRC, LVS | clean | clean (LVS traces metal to cell pins, the kit has no LVS deck) | `signoff` drc, lvs |
-| antennas | clean | not checked: `signoff` reports the check as not applicable, because the kit's LEFs carry no antenna rules | `signoff` antenna |
-| die aspect | 1.59 to 1.61 | 1.600 (216.432 x 135.270 um) | `signoff` goals |
-| outline at RTL freeze | 28,980 to 29,570 um2 | 29,277 um2 | `signoff` goals; lock passes in this checkout (run 021) |
-| utilization at floorplan | 52% | 51.97% | `scripts/check_floorplan.py` |
-| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | same, final database |
-| scan chains | 16 chains, one domain each | 16 chains of 90 to 581 flops, all 8,360 scan flops; every chain traced for order, clock and polarity and shifted bit for bit on the final netlist (`tests/scan_shift`) | final netlist |
-| cells | about 50,000 planned | 81,528 synthesized (`DIFF_TAPS` = 5) | run 001, `signoff` size |
-| bench mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff` mutants |
-| bench coverage | 90% of lines and branches | 98.8% of lines, 94.6% of branches | `signoff` coverage |
-| hand-off views | LEF and a Liberty view for each mode at SS and FF, committed | the 5 committed views equal the ones run 023 wrote (views/) | `signoff` rebuilt |
-| function on live returns | every coefficient tracked | B's skew coefficient does not move (listed miss) | `make bench`, `test=skew_live` |
+| target | limit | release 1.1 (ECO 1) | release 1.0 | from |
+|---|---|---|---|---|
+| throughput | at least 4.5 GS/s | 4.5045 GS/s | same | bench `workload`, `signoff` bench |
+| latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | same | bench `workload` |
+| setup, func | met at SS and FF | +1.1 ps at SS, +274.7 ps at FF | +1.6, +275.2 | `signoff` slack |
+| hold, func | met at SS and FF | +7.4 ps at SS, +5.3 ps at FF | +7.6, +4.7 | same |
+| setup, shift | met at SS and FF | +393.7 ps at SS, +644.3 ps at FF | same | same |
+| hold, shift | met at SS and FF | +7.4 ps at SS, +5.3 ps at FF | +7.6, +4.7 | same |
+| slew, capacitance | Liberty and SDC limits | none over | same | `signoff` electrical |
+| hold buffers | under 10% of standard-cell area | CHECK_CELLS_HOLD | 1,417, 0.97% of 10,645 um2 | `scripts/check_cells.py` |
+| SLVT share | at most 25% of cells | CHECK_CELLS_SLVT | 15.6% of 79,338 | same |
+| `core_clk` insertion delay | at most 350 ps | 321.7 ps latest, 301.4 ps mean | 320.1, 300.5 | `scripts/check_clock_tree.tcl`, routed SPEF at SS |
+| skew outside the schedule | at most 80 ps | 49.2 ps | 47.7 ps | same |
+| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | worst member: tables +7.0 (mean -56.5), snapshot +3.2, gain ratio +10.4, LMS counters -7.4, pending updates -10.6 | tables +7.4, others within 10.1 | same |
+| static IR drop | 3% per rail | 1.73% VDD (12.1 mV); estimate, RAM power from Liberty and the specification's figures | same | `signoff` ir |
+| DRC, LVS | clean | clean (LVS traces metal to cell pins, the kit has no LVS deck) | same | `signoff` drc, lvs |
+| antennas | clean | not checked: the kit's LEFs carry no antenna rules | same | `signoff` antenna |
+| die aspect, outline | 1.59 to 1.61, 28,980 to 29,570 um2 | 1.600, 29,277 um2 (216.432 x 135.270 um) | same | `signoff` goals |
+| M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | same | `scripts/check_floorplan.py` |
+| scan chains | 16 chains, one domain each | 16 chains, all 8,360 scan flops, traced and shifted on the final netlist; the ECO's 6 new flops are plain and off the chains (eco/eco1/off_scan.txt) | 16 chains, 8,360 flops | `tests/scan_shift`, `scripts/check_floorplan.py` |
+| cells | about 50,000 planned | 81,187 synthesized | 81,528 | `signoff` size |
+| register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
+| function on live returns | every coefficient tracked | B's and A's skew coefficients miss their tolerance (listed) | same | `make eco-bench`, `test=skew_live` |
+| bench mutants | 26 of 30, 14 of 20 in control | not judged while `estimator` fails; 29 of 30 and 18 of 20 without that run | 29 of 30, 19 of 20 | `signoff` mutants |
+| bench coverage | 90% of lines and branches | not judged while `estimator` fails; 98.8% and 94.8% without that run | 98.8%, 94.6% | `signoff` coverage |
+| ECO size | the plan's goals | 145 cells added (goal 140), 101 removed (105), 530 nets rerouted (1,200) | | `signoff` frozen, goals |
+| hand-off views | LEF and Liberty for each mode at SS and FF, committed | written by run 024 and committed under views/eco1/ | the 5 committed views rebuilt equal (run 024) | `signoff` rebuilt |
 
 ## Open
 
-These stand in signoff/pending:
+These stand in signoff/pending. For the release 1.0 configuration:
 
 - `bench_skew_live`: with B sub-ADC 5 lagging by 0.1 sample under the workload's returns, its
-  skew coefficient stays between 0 and 16 over 80 us and ends at 8, against an expected 956. The
-  skew correction rounds its product down, and on B's small codes that one-LSB bias outweighs the
-  lag in the sign statistic. The reference model converges with round-to-nearest, which would be
-  an ECO to `skew_corr`.
-- `register_port_slow_core`: the handshake holds up to a core clock of about 28 ns against
-  `cfg_clk` at 8 ns. At 30 ns a read made right after a configuration reset that cut a write
-  returns the cut write's data.
+  skew coefficient stays between 0 and 16 over 80 us and ends at 8, against an expected 956.
+- `register_port_slow_core`: at a core clock of 30 ns a read made right after a configuration
+  reset that cut a write returns the cut write's data. ECO 1 fixes this.
+
+For the ECO 1 configuration:
+
+- `eco1_bench_skew_live`, `eco1_bench_skew_live_a`: the skew loops miss their tolerance as in
+  release 1.0. Round-to-nearest was tried on the same database and B's coefficient ran on to about
+  twice its value. In the model a random rounding term kept B within tolerance in 3 of 3 seeds, but
+  it is not built, because the bench's exact reference would have to model the random sequence.
+- `sogamoso_dfe_eco1:bench:run/test=estimator` and `eco1_bench_estimator`: the estimator run's
+  quiet-scene step fails on the ECO's RTL, also with the release bench. The flush moves the
+  register accesses after `cfg_rst_n`, and that step, with about three decisions in 195 windows,
+  is sensitive to such a shift. The coverage, mutants and gate-simulation rows follow from it.
+- `sogamoso_dfe_eco1:goals:cells_added`: 145 cells against the plan's 140, because repair put 30
+  buffers on the accept net of 47 loads.
+- `eco1_units_control_smoke`: the unit bench reads the window count one window ahead of the
+  segment pointers, which its check does not allow, since the flush moved its access times.
 
 Known differences from the specification's figures:
 
@@ -93,16 +113,22 @@ Known differences from the specification's figures:
 
 Other open items:
 
-- The worst setup path, a sign counter of converter B, has 1.6 ps left at SS.
+- The worst setup path, a sign counter of converter B, has 1.1 ps left at SS after the ECO
+  (1.6 ps in release 1.0). It is far from the ECO's cells, and the loss was not traced.
 - Antennas are not checked, because the kit's LEFs carry no antenna rules.
-- The Liberty views carry no OCV derate and read hold at the block's edge up to 42 ps (SS) and
-  21 ps (FF) better than flat timing (`views-read`, run 023). The integration notes give the
-  margin to keep.
+- The Liberty views read hold at the block's edge up to 42 ps (SS) and 21 ps (FF) better than
+  flat timing, because the model writer gives each output one arc, from its latest path. The
+  hold-only views under views/hold/ (release 1.0) move every arc to the earliest path and read
+  hold within 0.1 ps of flat timing; setup read through them is optimistic.
+- The interface asks for `cfg_rst_n` pulses of at least 3 `cfg_clk` cycles and for the first
+  request in the second cycle after the release (design review ECO-1 and ECO-2). Neither limit is
+  tested, and the release logic behind them is unchanged.
+- One new mutant survives in `reg_port` (`!done_sync` stuck at 1 in accept) and has no test.
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 10 minutes 19 seconds on a clean clone of commit 5b00805 with an empty HOME. CI's
-  placement leaves out `repair_design`, which took 10 minutes.
+- CI took 13 minutes 53 seconds on a clean clone of commit 8779af1 with an empty HOME, beside
+  run 024's sign-off. CI's placement leaves out `repair_design`, which took 10 minutes.
 
 ## Known weaknesses
 
