@@ -372,14 +372,16 @@ handoff-sdc: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
 	done
 	# Bad case: core_clk's reference moved to another register must change the slacks.
 	stem=$(RESOLVED_DIR)/$(DESIGN_NAME)_func_ss; \
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    print(re.sub(r"(-clock core_clk -reference_pin \[get_pins \{)[^}]*", r"\g<1>u_reg_file.done$$_SDFFE_PP0P_/CLK", text), end="")' \
-	    $$stem.sdc > $$stem.bad.sdc; \
+	RESOLVE_LIBS="$(SLOW_LIB_FILES)" RESOLVE_NETLIST=$(RESULTS_DIR)/6_final.v RESOLVE_SPEF=$(RESULTS_DIR)/6_final.spef \
+	RESOLVE_SDC=$(PROJECT_DIR)/constraints/func.sdc RESOLVE_CORNER=ss RESOLVE_RUN="$(VIEW_RUN)" \
+	RESOLVE_OVERRIDE='core_clk u_reg_file.done$$_SDFFE_PP0P_/CLK' RESOLVE_OUTPUT=$$stem.bad.sdc \
+	    $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/write_resolved_sdc.tcl > $$stem.bad.log 2>&1 \
+	    || { tail $$stem.bad.log; exit 1; }; \
 	cmp -s $$stem.sdc $$stem.bad.sdc && { echo "handoff-sdc: the bad case changed nothing"; exit 1; }; \
 	VIEWS_SDC=$$stem.bad.sdc VIEWS_MODE=func VIEWS_CORNER=ss VIEWS_LIBS="$(SLOW_LIB_FILES)" \
 	VIEWS_NETLIST=$(RESULTS_DIR)/6_final.v VIEWS_SPEF=$(RESULTS_DIR)/6_final.spef VIEWS_SLACKS=$$stem.bad.tsv \
-	    $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/read_views_timing.tcl > $$stem.bad.log 2>&1 \
-	    || { tail $$stem.bad.log; exit 1; }; \
+	    $(OPENSTA_EXE) -no_init -exit -threads 4 $(FLOW_DIR)/scripts/read_views_timing.tcl > $$stem.bad_timing.log 2>&1 \
+	    || { tail $$stem.bad_timing.log; exit 1; }; \
 	if cmp -s <(sort $$stem.project.tsv) <(sort $$stem.bad.tsv); then \
 	    echo "handoff-sdc: a wrong reference pin gave the same port slacks"; exit 1; \
 	fi; \

@@ -19,6 +19,12 @@ foreach key [array names ::clock_arrival::chosen] {
     dict set chosen $clock [get_full_name $::clock_arrival::chosen($key)]
 }
 
+# A bad case names another register for one clock.
+if {[info exists ::env(RESOLVE_OVERRIDE)]} {
+    lassign $::env(RESOLVE_OVERRIDE) clock pin
+    dict set chosen $clock $pin
+}
+
 set input [open $::env(RESOLVE_SDC) r]
 set text [read $input]
 close $input
