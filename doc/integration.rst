@@ -706,10 +706,15 @@ Release 1.1 views and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 is the ECO 1 database. Its hand-off is written by ``make -f flow/Makefile
-FLOW_VARIANT=eco1 handoff`` into ``build/handoff/eco1``, and its LEF, Liberty views, hold-only views
-and arrival table are kept under ``views/eco1/``, written from run 024's database. The ECO changes
+FLOW_VARIANT=eco1 handoff`` into ``build/handoff/eco1``, and its LEF, Liberty views and arrival table
+are kept under ``views/eco1/``, written from run 024's database, with its hold-only views under
+``views/eco1/hold/``. Through those, hold at the block's edge was within 0.1 ps of flat timing of
+run 024's database in both modes at SS and FF, and through the ordinary views up to 41.7 ps (SS)
+and 20.9 ps (FF) better. The ECO changes
 no pin, the outline or the clock tree's cells, so the LEF equals release 1.0's apart from its first
-line, and the Liberty views differ only in the arcs of the register port.
+line. The Liberty views differ from release 1.0's by small amounts on most pins, because the
+rerouted nets change the extracted parasitics (``core_clk``'s pin capacitance, for example, moves
+from 8.6669 to 8.6677 fF at SS).
 
 The hand-off SDCs source the sign-off tool's script for ``at_mean_arrival`` and so read only where
 that tool is installed. ``make -f flow/Makefile FLOW_VARIANT=eco1 handoff-sdc`` writes one SDC for

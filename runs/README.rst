@@ -247,6 +247,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,645
      - 023-release-1.0.rst
+   * - 024
+     - 8779af1
+     - release 1.1, ``make signoff``: release SIGNOFF PASS as run 023; ECO 1 on its final database, SIGNOFF FAIL on the estimator run and the cells-added goal
+     - +0.0011
+     - 0.0
+     - +0.0053
+     - 0
+     - 0
+     - 10,649
+     - 024-release-1.1.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -20,7 +20,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | version | design | commit | run | verdict | signed off |
 |---|---|---|---|---|---|
 | 1.0 | frozen RTL of a11abf6, database and views of 33f0110 | d441af0 | 023 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `make bench` fails its two listed runs | no |
-| 1.1 | release 1.0 with ECO 1 (eco/eco1) on its final database | the commit that carries this table | 024 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench` | no |
+| 1.1 | release 1.0 with ECO 1 (eco/eco1) on its final database | the commit that carries this table | 024 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench`, and judged again with the pending rows, `SIGNOFF OPEN sogamoso_dfe_eco1: 25 passed; open: bench, coverage, mutants, gatesim, goals` | no |
 
 A clone carries no tags, so the releases are named here by commit. ECO 1 fixes the register port
 after a `cfg_rst_n` at any ratio of the clocks. It leaves the skew correction as it was, because
@@ -58,8 +58,8 @@ is that of a11abf6 with eco/eco1/rtl.patch.
 | setup, shift | met at SS and FF | +393.7 ps at SS, +644.3 ps at FF | same | same |
 | hold, shift | met at SS and FF | +7.4 ps at SS, +5.3 ps at FF | +7.6, +4.7 | same |
 | slew, capacitance | Liberty and SDC limits | none over | same | `signoff` electrical |
-| hold buffers | under 10% of standard-cell area | CHECK_CELLS_HOLD | 1,417, 0.97% of 10,645 um2 | `scripts/check_cells.py` |
-| SLVT share | at most 25% of cells | CHECK_CELLS_SLVT | 15.6% of 79,338 | same |
+| hold buffers | under 10% of standard-cell area | 1,417, 0.97% of 10,649 um2 | 1,417, 0.97% of 10,645 um2 | `scripts/check_cells.py` |
+| SLVT share | at most 25% of cells | 15.6% of 79,382 | 15.6% of 79,338 | same |
 | `core_clk` insertion delay | at most 350 ps | 321.7 ps latest, 301.4 ps mean | 320.1, 300.5 | `scripts/check_clock_tree.tcl`, routed SPEF at SS |
 | skew outside the schedule | at most 80 ps | 49.2 ps | 47.7 ps | same |
 | schedule, every member within 20 ps | table RAMs -60 ps, others 0 | worst member: tables +7.0 (mean -56.5), snapshot +3.2, gain ratio +10.4, LMS counters -7.4, pending updates -10.6 | tables +7.4, others within 10.1 | same |
@@ -69,13 +69,13 @@ is that of a11abf6 with eco/eco1/rtl.patch.
 | die aspect, outline | 1.59 to 1.61, 28,980 to 29,570 um2 | 1.600, 29,277 um2 (216.432 x 135.270 um) | same | `signoff` goals |
 | M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | same | `scripts/check_floorplan.py` |
 | scan chains | 16 chains, one domain each | 16 chains, all 8,360 scan flops, traced and shifted on the final netlist; the ECO's 6 new flops are plain and off the chains (eco/eco1/off_scan.txt) | 16 chains, 8,360 flops | `tests/scan_shift`, `scripts/check_floorplan.py` |
-| cells | about 50,000 planned | 81,187 synthesized | 81,528 | `signoff` size |
+| cells | about 50,000 planned | 79,382 placed; the patched RTL synthesizes to 81,187, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size |
 | register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
 | function on live returns | every coefficient tracked | B's and A's skew coefficients miss their tolerance (listed) | same | `make eco-bench`, `test=skew_live` |
 | bench mutants | 26 of 30, 14 of 20 in control | not judged while `estimator` fails; 29 of 30 and 18 of 20 without that run | 29 of 30, 19 of 20 | `signoff` mutants |
 | bench coverage | 90% of lines and branches | not judged while `estimator` fails; 98.8% and 94.8% without that run | 98.8%, 94.6% | `signoff` coverage |
 | ECO size | the plan's goals | 145 cells added (goal 140), 101 removed (105), 530 nets rerouted (1,200) | | `signoff` frozen, goals |
-| hand-off views | LEF and Liberty for each mode at SS and FF, committed | written by run 024 and committed under views/eco1/ | the 5 committed views rebuilt equal (run 024) | `signoff` rebuilt |
+| hand-off views | LEF and Liberty for each mode at SS and FF, committed | written by run 024 and committed under views/eco1/ with hold-only views; the second judgment of run 024 found the 5 equal | the 5 committed views rebuilt equal (run 024) | `signoff` rebuilt |
 
 ## Open
 
@@ -118,8 +118,9 @@ Other open items:
 - Antennas are not checked, because the kit's LEFs carry no antenna rules.
 - The Liberty views read hold at the block's edge up to 42 ps (SS) and 21 ps (FF) better than
   flat timing, because the model writer gives each output one arc, from its latest path. The
-  hold-only views under views/hold/ (release 1.0) move every arc to the earliest path and read
-  hold within 0.1 ps of flat timing; setup read through them is optimistic.
+  hold-only views under views/hold/ (release 1.0) and views/eco1/hold/ (release 1.1) move every
+  arc to the earliest path and read hold within 0.1 ps of flat timing (`views-read-hold`, run 024's
+  database); setup read through them is optimistic.
 - The interface asks for `cfg_rst_n` pulses of at least 3 `cfg_clk` cycles and for the first
   request in the second cycle after the release (design review ECO-1 and ECO-2). Neither limit is
   tested, and the release logic behind them is unchanged.
