@@ -55,8 +55,8 @@ RTL simulation time, and ``--record`` wrote runs/signoff.csv unchanged.
      - 38:37 (peak 30.5 GB)
      - 37:48 (peak 30.3 GB)
 
-Figures against milestone 3's run
----------------------------------
+Figures against run 022
+-----------------------
 
 .. list-table::
    :header-rows: 1
