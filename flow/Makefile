@@ -55,7 +55,7 @@ ci-flow: $(RESULTS_DIR)/3_3_place_gp.odb
 # An ECO variant lists the plain flops that it keeps off the chains in eco/NAME/off_scan.txt.
 CHECK_FLOORPLAN = $(OPENROAD_EXE) -python $(PROJECT_DIR)/scripts/check_floorplan.py \
     --synth-stat $(REPORTS_DIR)/synth_stat.txt --lib-dir $(PLATFORM_DIR)/lib/NLDM --config $(FLOW_DIR)/config.mk \
-    $(if $(filter base,$(VARIANT)),,--off-scan $(PROJECT_DIR)/eco/$(VARIANT)/off_scan.txt)
+    $(if $(wildcard $(PROJECT_DIR)/eco/$(VARIANT)/off_scan.txt),--off-scan $(PROJECT_DIR)/eco/$(VARIANT)/off_scan.txt)
 
 .PHONY: check-floorplan
 check-floorplan: $(RESULTS_DIR)/3_place.odb
