@@ -20,7 +20,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | version | design | commit | run | verdict | signed off |
 |---|---|---|---|---|---|
 | 1.0 | frozen RTL of a11abf6, database and views of 33f0110 | d441af0 | 023 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `make bench` fails its two listed runs | no |
-| 1.1 | release 1.0 with ECO 1 (eco/eco1) on its final database | the commit that carries this table | 024 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench`, and judged again with the pending rows, `SIGNOFF OPEN sogamoso_dfe_eco1: 25 passed; open: bench, coverage, mutants, gatesim, goals` | no |
+| 1.1 | release 1.0 with ECO 1 (eco/eco1) on its final database | 8779af1 for run 024; the later commits add the records, the ECO's views and pending rows, and fix two own checks | 024 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench`, and judged again with the pending rows, `SIGNOFF OPEN sogamoso_dfe_eco1: 25 passed; open: bench, coverage, mutants, gatesim, goals` | no |
 
 A clone carries no tags, so the releases are named here by commit. ECO 1 fixes the register port
 after a `cfg_rst_n` at any ratio of the clocks. It leaves the skew correction as it was, because
