@@ -128,8 +128,8 @@ Other open items:
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 13 minutes 53 seconds on a clean clone of commit 8779af1 with an empty HOME, beside
-  run 024's sign-off. CI's placement leaves out `repair_design`, which took 10 minutes.
+- CI took 10 minutes 58 seconds on a clean clone of commit 970b206 with an empty HOME. CI's
+  placement leaves out `repair_design`, which took 10 minutes.
 
 ## Known weaknesses
 
