@@ -347,14 +347,30 @@ eco-image: $(RESULTS_DIR)/6_final.odb
 	$(OPENROAD_EXE) -python $(FLOW_DIR)/scripts/layout_image.py --odb $< --mark $(REPORTS_DIR)/eco_cells.txt \
 	    --png $(REPORTS_DIR)/eco_final.png
 
-# KLayout joins a DEF path whose end segment is shorter than its width and then leaves out part of
-# the wire, which sign-off's lvs finds. The nets of such paths are listed for the run record.
-# Routing them again on the routed database stopped twice with a segmentation fault (run 027).
+# KLayout's DEF reader joins a run of wire segments that ends in a segment shorter than half the
+# wire's width with an extension under half the width, and the joined path loses the extension
+# of the segment before it. Run 026's GDS missed five such M2 stubs of the ECO's routing. The ECO
+# is therefore streamed from a copy of its DEF in which each such segment is a path of its own.
+# The merge log must then report no joined path. The release's DEF has no such segment.
 eco-finish:
-	$(MAKE) -f $(PROJECT_DIR)/flow/Makefile FLOW_VARIANT=$(FLOW_VARIANT) do-6_report do-gds
+	$(MAKE) -f $(PROJECT_DIR)/flow/Makefile FLOW_VARIANT=$(FLOW_VARIANT) do-6_report do-klayout_tech do-klayout do-klayout_wrap
+	python3 $(FLOW_DIR)/scripts/def_short_segments.py --def $(RESULTS_DIR)/6_final.def --lef $(TECH_LEF) \
+	    --out $(RESULTS_DIR)/6_final_stream.def > $(REPORTS_DIR)/eco_split_paths.txt
+	echo "eco-finish: short end segments written apart in $$(wc -l < $(REPORTS_DIR)/eco_split_paths.txt) nets"
+	$(SCRIPTS_DIR)/klayout.sh -zz -rd design_name=$(DESIGN_NAME) \
+	    -rd in_def=$(RESULTS_DIR)/6_final_stream.def \
+	    -rd in_files="$(GDSOAS_FILES) $(WRAPPED_GDSOAS)" \
+	    -rd seal_file="$(SEAL_GDSOAS)" \
+	    -rd out_file=$(GDS_MERGED_FILE) \
+	    -rd tech_file=$(OBJECTS_DIR)/klayout.lyt \
+	    -rd layer_map=$(GDS_LAYER_MAP) \
+	    -r $(UTILS_DIR)/def2stream.py > $(LOG_DIR)/6_1_merge.log 2>&1
+	cp $(GDS_MERGED_FILE) $(GDS_FINAL_FILE)
 	python3 $(FLOW_DIR)/scripts/short_paths.py --log $(LOG_DIR)/6_1_merge.log \
-	    --def $(RESULTS_DIR)/6_final.def > $(REPORTS_DIR)/eco_joined_paths.txt
-	echo "eco-finish: the GDS joined the paths of $$(wc -l < $(REPORTS_DIR)/eco_joined_paths.txt) nets"
+	    --def $(RESULTS_DIR)/6_final_stream.def > $(REPORTS_DIR)/eco_joined_paths.txt
+	if [ -s $(REPORTS_DIR)/eco_joined_paths.txt ]; then \
+	    echo "eco-finish: the GDS joined the paths of $$(wc -l < $(REPORTS_DIR)/eco_joined_paths.txt) nets"; exit 1; \
+	fi
 
 # RESOLVED HAND-OFF SDC
 # One SDC for each mode and corner with the port budgets' reference pins named, and the port
