@@ -711,8 +711,9 @@ Release 1.1 views and constraints
 
 Release 1.1 is the ECO 1 database. Its hand-off is written by ``make -f flow/Makefile
 FLOW_VARIANT=eco1 handoff`` into ``build/handoff/eco1``, and its LEF, Liberty views and arrival table
-are kept under ``views/eco1/``, written from run 027's database. Run 025 made the same database and
-its views differ only in their first line. The hold-only views under ``views/eco1/hold/`` were
+are kept under ``views/eco1/``, written from run 027's database. Runs 025 and 028 wrote views that
+differ from these only in their first line. Run 028's database keeps the wire patches that run
+027's lost, and the views do not see them. The hold-only views under ``views/eco1/hold/`` were
 written from run 025's database, and through them hold at the block's edge was within 0.1 ps of
 flat timing in both modes at SS and FF. Through the ordinary views it read up to 41.7 ps (SS) and
 20.9 ps (FF) better on run 024's database, which had the register-port change only. The ECO

@@ -729,9 +729,12 @@ touched nets are routed again by incremental global and detailed routing, and fi
 Setup repair first sizes the new cells. Where it still fails, the released gates in front of the
 failing endpoints may change their threshold voltage, which keeps their footprint. After routing,
 every path with under 3 ps of setup slack has its data cells swapped to SLVT, which changes no wire.
-KLayout's DEF reader joins a path whose end segment is shorter than its width and drops part of
-its wire, so the finish lists the nets that have one. Six nets of the ECO do, and five M2 wires are
-missing from its GDS. Routing those nets again on the routed database stopped with a segmentation
-fault twice, and the fault is open.
+The parasitics for those swaps are extracted in a session of their own, because extraction takes
+the routed wires' patches out of the database that the swap step writes back (run 027).
+The GDS is streamed from a copy of the DEF in which a run of wire that ends in a segment shorter
+than half its width, with an extension under half the width, is broken before that segment.
+KLayout's DEF reader joins such a run and drops the extension of the segment before it (run 026).
+The finish fails if the merge log still reports a joined path. In run 028 no net had such a
+segment, so the six of runs 026 and 027 came with the lost patches.
 The register port's new paths run at 125 MHz. The rounding terms leave registers and enter the
 compressor tree at its second level, beside the Booth rows, which arrive later.

@@ -287,6 +287,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 31,000
      - 10,698
      - 027-release-1.1.rst
+   * - 028
+     - ca805a1
+     - ECO 1 again on run 027's release database, with the split extraction: ECO SIGNOFF PASS
+     - +0.0032
+     - 0.0
+     - +0.0057
+     - 0
+     - 0
+     - 10,698
+     - 028-eco1-patches-kept.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
