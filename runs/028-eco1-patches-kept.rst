@@ -71,9 +71,19 @@ from the copy, where the stock stream had missed five M2 stubs.
 The views written from this database equal the committed ones of run 027 apart from their first
 line, so ``views/eco1/`` is kept.
 
+Own checks
+----------
+
+``make eco-own-checks`` on this database failed only in ``make eco-bench``, on its listed skew
+runs: B at seeds 2 and 3, and A at seeds 1 to 3. ``eco-units``, ``eco-netlist-bad``,
+``check-final`` (0 failed, 8,360 of 8,360 scan flops in 16 chains), its four bad cases,
+``clock-tree`` (325.2 ps latest insertion, 302.3 ps mean, 52.7 ps skew, 5 of 5 groups within
+20 ps, as in run 027), its bad case, the four-state reset simulation with its bad case, and the
+scan shift simulation (16 of 16 chains) with every bad case passed.
+
 Not checked
 -----------
 
-- The ECO's own checks on this database ran after the sign-off. Their outcome is in run 029,
-  which rebuilds release and ECO from an empty build folder.
+- The release's own checks, the hand-off files and the resolved hand-off SDCs were not run again
+  on this pair of databases.
 - Antennas, as for the release, and capture cycles in scan mode.

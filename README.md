@@ -49,8 +49,8 @@ Later RTL changes go in as ECOs, and ECO 1 is the only one.
 ## Targets
 
 Figures are those of release 1.1, the ECO 1 database of run 028 (`signoff` 1.6d, `-j 6
---record`, runs/signoff.csv), with release 1.0's from run 027 where they differ. The clock-tree
-figures of release 1.1 are from run 027's ECO database, which has the same cells and routing. The RTL is
+--record`, runs/signoff.csv), with release 1.0's from run 027 where they differ. The own checks
+of release 1.1 ran on run 028's ECO database. The RTL is
 that of a11abf6 with eco/eco1/rtl.patch.
 
 | target | limit | release 1.1 (ECO 1) | release 1.0 | from |
