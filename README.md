@@ -127,8 +127,8 @@ Other open items:
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 17 minutes on a clean clone of commit 33cafbc with an empty HOME, with `make signoff`
-  running beside it. CI's placement leaves out `repair_design`, which took 10 minutes.
+- CI took 29 minutes on a clean clone of commit 1724847 with an empty HOME, with `make signoff`
+  and the ECO's own checks running beside it. CI's placement leaves out `repair_design`, which took 10 minutes.
 
 ## Known weaknesses
 
