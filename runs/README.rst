@@ -297,6 +297,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,698
      - 028-eco1-patches-kept.rst
+   * - 029
+     - 537ee9f
+     - release 1.1, ``make signoff`` from an empty build folder: release SIGNOFF PASS; ECO databases equal to run 028's, ECO fails only on four stale pending rows
+     - +0.0032
+     - 0.0
+     - +0.0057
+     - 0
+     - 0
+     - 10,698
+     - 029-release-1.1-rebuild.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -34,15 +34,19 @@ It rebuilt the release database from RTL to GDS, exactly as run 023, and made th
 ECO's SLVT swap step extracted parasitics before it wrote the database back, which took the
 patches out of every routed wire, so routing, drc, lvs and the rerouted-net goal failed. Run 028
 made the ECO again on run 027's release database with the extraction in a session of its own,
-and every check of the ECO configuration passed. The records are
+and every check of the ECO configuration passed. Run 029, `make signoff` from an empty build
+folder with the fixed ECO scripts, rebuilt both databases equal to those of runs 027 and 028 and
+gave the release SIGNOFF PASS. Its ECO sign-off still read the four ECO pending rows that run 028
+showed to be stale, and failed only on them. The records are
 [runs/027-release-1.1.rst](runs/027-release-1.1.rst) and
-[runs/028-eco1-patches-kept.rst](runs/028-eco1-patches-kept.rst). The views of release 1.0 are in
+[runs/028-eco1-patches-kept.rst](runs/028-eco1-patches-kept.rst) and
+[runs/029-release-1.1-rebuild.rst](runs/029-release-1.1-rebuild.rst). The views of release 1.0 are in
 [views/](views/) and those of release 1.1 in [views/eco1/](views/eco1/).
 
 ## RTL freeze
 
 The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. Each run that reached GDS
-(runs 015 and 019 to 028) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
+(runs 015 and 019 to 029) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
 locked outline goal) with the core at (3.456, 2.160) to (212.976, 133.110), 209.520 x 130.950 um.
 Later RTL changes go in as ECOs, and ECO 1 is the only one.
 
