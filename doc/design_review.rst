@@ -192,7 +192,7 @@ run and the samples that ``ALIGN`` takes from the cycle before it start from the
    * - ECO-8
      - With the rounding term, B's coefficient with seeds 2 and 3 of ``skew_live`` enters the band near window 265 while still rising and then dips to 472 and 432 against the band's 478. A's coefficient settles at 60 to 85% of its expected 478 and leaves the band with every seed (lowest 232, 144 and 144).
      - high
-     - none proven: both stay listed misses with their figures
+     - the skew fields' own error, derivative gate and pair of windows (ECO-15 to ECO-17)
      - bench ``skew_live`` for B and A at seeds 1, 2 and 3 in tb/runs.txt
    * - ECO-9
      - The 33 flops of ``round_source`` were not in the list of flops kept off the chains, so the floorplan check's ``scan_flops`` item would fail on the ECO's database.
@@ -224,3 +224,43 @@ run and the samples that ``ALIGN`` takes from the cycle before it start from the
      - low
      - the ``register_port`` test ends with such a pulse (0.25 core cycles, ``cfg_clk`` retimed to 2.75 core cycles) at a timing where the RTL keeps the rule and the mutant answers the next read with stale data. The step drives the port beyond its stated bound and checks that it still holds there
      - ``register_port`` at every clock pair: passes on the RTL, fails on the mutant
+
+Skew statistic review
+---------------------
+
+ECO-8 left B's skew loop short of the tracking rule of Skew correction, so the skew fields got an
+error and a sample selection of their own (specification, Error and exclusion, and the group of
+four windows in Windows and counts). The change was reviewed by reading it against Skew correction, the
+zero-sum decision, posting, the differentiator table and the estimator pipeline, and by scratch
+runs of the reference model with the change added, before its RTL was simulated. The runs used the
+scene of ``test=skew_live`` over 20 scenes of 1,600 windows at ``WINDOW_LOG2`` = 7, ``MIN_HITS`` = 8
+and ``SKEW_STEP`` = 8, with B lagging 0.1 sample, A lagging 0.05 and 0.1 sample, an early sub-ADC,
+two late sub-ADCs, a smooth skew pattern, ``DIFF_TAPS`` = 7, 9 and 11, a quiet scene and a sparse
+one. The statistic crosses zero within 1% of the expected coefficient on both converters, so A's
+clipping no longer pulls its coefficient low. A linear ramp gives ``es`` = 0 on every sample, and a
+quiet scene gives no decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ECO-15
+     - With a decision every window, B sub-ADC 5 lagging 0.1 sample meets the tracking rule in 14 of 20 scenes. The misses enter the band at 480 near window 100 and step back to 472 or 464 (lower edge 478). The four-up, four-down steps drag the neighbours along during the climb: at entry in scene 2, sub-ADCs 4 and 6 stand at -304 and -352 where the text assumed -69, and the late count leads the others' mean by 0.92 of its spread, not 1.7.
+     - high
+     - the skew field is decided on a group of four windows. The scratch runs gave B 20 of 20 and A lagging 0.05 sample 16 of 20 with groups of four, and 19 and 13 of 20 with pairs. The model study gives 38 of 40 and 31 of 40 with groups of four. No rule tried met it in every scene of the model (one step up and one down gave B 20 of 20 but failed ECO-17's pattern in 11 of 20), so the misses that remain are listed
+     - bench ``skew_live`` for B and A at seeds 1 to 3; model ``test_live_b_skew_tracks_within_band`` (9 of 10 scenes at least)
+   * - ECO-16
+     - ``skw_hits`` also counted samples under the derivative gate, whose product is 0, so ``MIN_HITS`` asked for no evidence. With one return per window and no skew, B took 89 skew decisions in 1,716 windows, and in 85 of them some sub-ADC had no nonzero product. In window 252 the counts were 1, 1, 0, -1, 1, 0, 0, 1 with every ``skw_hits`` at 64, so three sub-ADCs stepped down on no sample at all, and the coefficients wandered over -80 to +160.
+     - medium
+     - ``skw_hits`` counts only the samples past the gate. The sparse scene then gives no skew step
+     - model ``test_skew_counts_follow_cubic_error_and_gate`` (counts and hits checked against an independent count); bench ``estimator`` with a ramp too shallow for the gate
+   * - ECO-17
+     - ``es`` responds weakly to skew spread over neighbouring sub-ADCs. A pattern once round the eight sub-ADCs gives 16 - 18 cos 45° + 2 cos 135° = 1.86 in ``es``, against 16 for a lone sub-ADC. With B lagging 0.1 cos(2πs/8) and decisions on pairs of windows, sub-ADC 0 passes the tracking rule in 10 of 20 scenes and settles at 958 against 1,092. With B sub-ADCs 4 and 5 both lagging 0.1 sample, sub-ADC 5 passes in 16 of 20. These cases were not run with groups of four. The two-point error passes neither case in any scene.
+     - medium
+     - none proven. The specification states that its tracking figures hold for a lone late sub-ADC
+     - scratch model runs only; no bench run covers these patterns

@@ -277,7 +277,7 @@ Reset values apply after a core reset.
      - ``WINDOWS``
      - RO
      - 0
-     - bits 15:0 windows completed by A, bits 31:16 by B (wrapping)
+     - bits 15:0 windows completed by A, bits 31:16 by B (wrapping). Skew coefficients step only at the end of a window that leaves the converter's count a multiple of four.
    * - 0x0010 + s
      - ``SKEW[s]``
      - RW

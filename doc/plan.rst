@@ -196,6 +196,32 @@ statistics. A sample is counted only if none of ``n-1``, ``n``, ``n+1`` has its 
 or a code of 0 or 1023, and all three come from valid words. Clipped samples would otherwise give a
 fixed error (DR-8).
 
+The skew fields use an error of their own, the residual of a cubic interpolation from the four
+nearest samples::
+
+    es = 16 z[n] - 9 (z[n-1] + z[n+1]) + z[n-3] + z[n+3]
+
+A sample counts for the skew fields only if none of ``n-3`` to ``n+3`` is flagged or clipped, all
+seven come from valid words, and its derivative lies outside the signed range of ``SKEW_SHIFT - 6``
+bits (``d < -1024`` or ``d > 1023`` at ``DIFF_TAPS`` = 5). ``MIN_HITS`` then asks for samples that
+carry a product.
+
+Both rules come from the live returns of B. The two-point error carries each pulse's curvature,
+which on B's small codes outweighs a lag's share, and samples on the baseline add to the count's
+spread but not to its mean. The cubic residual of a pulse 2.5 samples wide is a small fraction of
+the two-point one. With B sub-ADC 5 lagging 0.1 sample and its coefficient at half the expected
+value, the two rules raise the late sub-ADC's count above the others' mean by 1.7 times the
+count's spread in a window, against 0.1 times with the two-point error on every sample. A step
+moves the neighbours' coefficients as well, and while the late coefficient climbs through the
+band's lower edge, the count's lead in one window falls to about 0.9 of its spread, so a decision
+every window or every second window still stepped back out of the band in some scenes (design
+review ECO-15). A group of four windows doubles the lead against the spread. In the model study
+(``model/skew_edge_study.py``) B's coefficient then meets the tracking rule of Skew correction in
+38 of 40 scenes, entering the band near window 300, and a sub-ADC of A lagging 0.05 sample in 31
+of 40. Every miss steps once under the band's lower edge after entering it. These figures hold for
+a lone late sub-ADC. The residual
+responds weakly to skew spread smoothly over neighbouring sub-ADCs (design review ECO-17).
+
 Windows and counts
 ~~~~~~~~~~~~~~~~~~
 
@@ -206,11 +232,16 @@ Each converter has one segment pointer (0 to 63) and runs fixed-time windows of
 * ``ofs[s]``: sum of ``sign(e)`` over those samples;
 * ``slp[s]``: sum of ``sign(e)``, negated where ``c[3]`` is 0, over those samples (the lower and upper
   halves of a segment have eight fractions each, so the offset error does not leak into it);
-* ``skw_hits[s]`` and ``skw[s]``: counted samples of ``s`` in any segment, and the sum of
-  ``sign(e) * sign(d)`` over them.
+* ``skw_hits[s]`` and ``skw[s]``: samples of ``s`` in any segment that count for the skew fields,
+  and the sum of ``sign(es) * sign(d)`` over them.
 
 Counters saturate at 16 bits (signed for sums). The window ends after its fixed time, however few
 samples it saw, so a quiet segment never stalls the pointer.
+
+The skew counts run over a group of four windows. They are cleared with the table counts only after
+a window that leaves the converter's ``WINDOWS`` count a multiple of four, and the skew field is
+decided only at the end of such a window, on the counts of all four. The table counts cover one
+window.
 
 Zero-sum decision
 ~~~~~~~~~~~~~~~~~
@@ -260,7 +291,8 @@ Posting and the pointer
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 At the end of a window the decisions are posted as one pending update for each of the converter's
-eight tables (segment, offset direction, slope direction), and skew coefficients step at once.
+eight tables (segment, offset direction, slope direction). At the end of a group of four windows
+the skew coefficients also step at once.
 Counting is halted until all eight pending updates have been written; the pointer then moves to the
 next segment (63 wraps to 0) and a new window starts. A skipped field posts direction 0, which
 still writes the entry back unchanged.
@@ -707,6 +739,13 @@ unchanged.
   adds the pseudo-random rounding term of Skew correction. ``round_source`` holds the 33-bit state
   and its seed logic, and each ``skew_corr`` takes its byte into the low part of the sample row of
   its compressor tree, in place of the all-ones constant, so the tree keeps its depth.
+* Skew statistic. With the rounding term, B's coefficient still stepped back out of the band after
+  entering it in some scenes, and A's settled at 60 to 85% of its value (design review ECO-8). The
+  skew fields get their own error, derivative gate and group of four windows (Error and exclusion,
+  Windows and counts). In ``lms_est`` the terms of the cubic residual that come from the word and
+  the word before are summed on the way in and registered, and the next word's terms are added in
+  the error stage, so the sign is ready in the same cycle as the two-point one and the counts keep
+  their timing. ``skew_corr`` sends the gate in place of ``d != 0``.
 
 We keep the patched RTL and bench as patches in ``eco/``, applied by make to a copy under
 ``build/eco1/``. The netlist change is found by synthesizing the patched copy with the release's

@@ -218,14 +218,13 @@ def zero_sum_directions(counts):
     return high.astype(int) - low.astype(int)
 
 
-def saturating_sum(increments, limits):
+def saturating_sum(increments, limits, total=0):
     low, high = limits
-    running = np.cumsum(increments)
+    running = total + np.cumsum(increments)
     if len(running) == 0:
-        return 0
+        return total
     if running.max() <= high and running.min() >= low:
         return int(running[-1])
-    total = 0
     for step in increments:
         total = min(high, max(low, total + int(step)))
     return total
@@ -242,12 +241,17 @@ class ConverterState:
     skew: np.ndarray = None
     pointer: int = 0
     windows: int = 0
+    skew_hits_held: np.ndarray = None       # skew counts of the group's earlier windows
+    skew_held: np.ndarray = None
 
     def __post_init__(self):
         if self.offset is None:
             self.offset, self.slope = ideal_tables()
         if self.skew is None:
             self.skew = np.zeros(SUB_ADCS, dtype=np.int64)
+        if self.skew_held is None:
+            self.skew_hits_held = np.zeros(SUB_ADCS, dtype=np.int64)
+            self.skew_held = np.zeros(SUB_ADCS, dtype=np.int64)
 
 
 @dataclasses.dataclass
@@ -303,6 +307,9 @@ def run_converter(stream, settings, state=None, converter=0):
     excluded = stream.over_range | (code == 0) | (code == CODE_MAX)
     countable = np.zeros(length, dtype=bool)
     countable[1:-1] = ~excluded[:-2] & ~excluded[1:-1] & ~excluded[2:]
+    skew_countable = np.zeros(length, dtype=bool)
+    skew_countable[3:-3] = ~np.lib.stride_tricks.sliding_window_view(excluded, 7).any(axis=1)
+    skew_gate = 1 << (SKEW_SHIFT[diff_taps] - 7)
 
     # sample-time lags from table read to z and to the counters
     window_samples = SAMPLES_PER_WORD << max(4, min(20, settings.window_log2))
@@ -362,13 +369,17 @@ def run_converter(stream, settings, state=None, converter=0):
         counted = countable[span]
         pointer = state.pointer
         in_segment = counted & (segment[span] == pointer)
+        skew_error = np.sign(16 * centre - 9 * (padded_slice(z, start - 1, stop - 1) + padded_slice(z, start + 1, stop + 1))
+                             + padded_slice(z, start - 3, stop - 3) + padded_slice(z, start + 3, stop + 3))
+        large = (d[span] < -skew_gate) | (d[span] >= skew_gate)
+        skew_counted = skew_countable[span] & large
         derivative_sign = np.sign(d[span])
         lanes = sub_adc[span]
         table_lanes = lanes[in_segment]
         table_error = error[in_segment]
         table_slope = table_error * slope_sign[span][in_segment]
-        skew_lanes = lanes[counted]
-        skew_product = error[counted] * derivative_sign[counted]
+        skew_lanes = lanes[skew_counted]
+        skew_product = skew_error[skew_counted] * derivative_sign[skew_counted]
         hits = np.minimum(np.bincount(table_lanes, minlength=SUB_ADCS), COUNT_LIMIT)
         skw_hits = np.minimum(np.bincount(skew_lanes, minlength=SUB_ADCS), COUNT_LIMIT)
         if window_samples // SUB_ADCS <= SUM_LIMITS[1]:
@@ -383,16 +394,32 @@ def run_converter(stream, settings, state=None, converter=0):
             skw = np.array([saturating_sum(skew_product[skew_lanes == sub], SUM_LIMITS)
                             for sub in range(SUB_ADCS)])
 
+        # The skew counts run over a group of four windows and are decided at the end of the last.
+        group_end = state.windows & 3 == 3
+        skew_hits_total = np.minimum(state.skew_hits_held + skw_hits, COUNT_LIMIT)
+        if 4 * window_samples // SUB_ADCS <= SUM_LIMITS[1]:
+            skew_total = state.skew_held + skw
+        else:
+            skew_total = np.array([saturating_sum(skew_product[skew_lanes == sub], SUM_LIMITS,
+                                                  int(state.skew_held[sub]))
+                                   for sub in range(SUB_ADCS)])
+        if group_end:
+            state.skew_hits_held = np.zeros(SUB_ADCS, dtype=np.int64)
+            state.skew_held = np.zeros(SUB_ADCS, dtype=np.int64)
+        else:
+            state.skew_hits_held = skew_hits_total
+            state.skew_held = skew_total
+
         # decisions
         # CTRL gates only the steps. Windows, postings and the pointer run either way.
         no_step = np.zeros(SUB_ADCS, dtype=int)
         table_ready = settings.table_en and hits.min() >= settings.min_hits
-        skew_ready = settings.skew_en and skw_hits.min() >= settings.min_hits
+        skew_ready = settings.skew_en and group_end and skew_hits_total.min() >= settings.min_hits
         ranked = zero_sum_directions(ofs) if table_ready else None
         offset_directions = -ranked if ranked is not None else no_step
         ranked = zero_sum_directions(slp) if table_ready else None
         slope_directions = -ranked if ranked is not None else no_step
-        ranked = zero_sum_directions(skw) if skew_ready else None
+        ranked = zero_sum_directions(skew_total) if skew_ready else None
         skew_directions = ranked if ranked is not None else no_step
 
         # posting

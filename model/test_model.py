@@ -333,11 +333,18 @@ def test_dr8_clipped_pulses():
     bad = stream_a.over_range | (stream_a.code == 0) | (stream_a.code == 1023)
     clean = np.zeros(len(stream_a), dtype=bool)
     clean[1:-1] = ~(bad[:-2] | bad[1:-1] | bad[2:])
+    skew_clean = np.zeros(len(stream_a), dtype=bool)
+    skew_clean[3:-3] = ~(bad[:-6] | bad[1:-5] | bad[2:-4] | bad[3:-3] | bad[4:-2] | bad[5:-1] | bad[6:])
     lane = np.arange(len(stream_a)) % 8
+    segment = stream_a.code >> 4
     for window in result.windows:
-        inside = clean[window.start:window.stop]
-        counted = np.bincount(lane[window.start:window.stop][inside], minlength=8)
-        assert np.array_equal(window.skw_hits, counted)
+        span = slice(window.start, window.stop)
+        inside = clean[span] & (segment[span] == window.pointer)
+        assert np.array_equal(window.hits, np.bincount(lane[span][inside], minlength=8))
+        gate = 1 << (model.SKEW_SHIFT[settings.diff_taps] - 7)
+        large = (result.d[span] < -gate) | (result.d[span] >= gate)
+        inside = skew_clean[span] & large
+        assert np.array_equal(window.skw_hits, np.bincount(lane[span][inside], minlength=8))
 
     z = result.z
     error = np.sign(2 * z[1:-1] - z[:-2] - z[2:])
@@ -387,20 +394,21 @@ def test_skew_steps_toward_injected_skew():
 
     trace = np.array([window.skew_after for window in result.windows])
     steps = np.diff(np.vstack([np.zeros(8, dtype=np.int64), trace]), axis=0)
-    early = slice(0, 40)
+    # the first 40 decisions, one for each group of four windows
+    early = slice(0, 160)
     toward_late = int(np.sum(steps[early, 2] > 0)) - int(np.sum(steps[early, 2] < 0))
     toward_early = int(np.sum(steps[early, 6] < 0)) - int(np.sum(steps[early, 6] > 0))
     expected = np.array(skew) * skew_lsb_per_period(7)
     samples = np.arange(len(stream_a)) > len(stream_a) // 2
     late_before, late_after = skew_residual(result, lidar, stream_a, 2, 0.0, samples)
     early_before, early_after = skew_residual(result, lidar, stream_a, 6, 0.0, samples)
-    print(f"expected k2 {expected[2]:.0f}, k6 {expected[6]:.0f}; after 40 windows k2 {trace[39, 2]}, "
-          f"k6 {trace[39, 6]}; final {trace[-1].tolist()}")
-    print(f"net steps toward the skew in the first 40 windows: sub-ADC 2 {toward_late}, sub-ADC 6 {toward_early}")
+    print(f"expected k2 {expected[2]:.0f}, k6 {expected[6]:.0f}; after 160 windows k2 {trace[159, 2]}, "
+          f"k6 {trace[159, 6]}; final {trace[-1].tolist()}")
+    print(f"net steps toward the skew in the first 160 windows: sub-ADC 2 {toward_late}, sub-ADC 6 {toward_early}")
     print(f"residual sub-ADC 2 {late_before:.2f} -> {late_after:.2f} codes, "
           f"sub-ADC 6 {early_before:.2f} -> {early_after:.2f} codes")
     assert toward_late > 10 and toward_early > 10
-    assert trace[39, 2] > 0 > trace[39, 6]
+    assert trace[159, 2] > 0 > trace[159, 6]
     assert trace[-1, 2] > 0 > trace[-1, 6]
     assert late_after < 0.6 * late_before and early_after < 0.6 * early_before
 
@@ -431,6 +439,56 @@ def test_common_b_offset_goes_to_offset_b():
     assert abs(ratio[-1] - 16.0) < 0.05
     assert abs(error[strong & last].mean()) < 3.0
     assert table_shift <= settings.ofs_step
+
+
+def test_skew_counts_follow_cubic_error_and_gate():
+    _, stream_a, _ = pulse_pair(1 << 17, 9, spacing=20.0, width=3.0, amplitude=(60.0, 1200.0), baseline=10.0)
+    skew = np.array([40, -40, 0, 120, 0, -80, 0, -40])
+    state = model.ConverterState(skew=skew.copy())
+    settings = model.Settings(diff_taps=5, window_log2=8, lms_timeout=64, skew_en=True, skew_step=0)
+    result = model.run_converter(stream_a, settings, state=state)
+
+    # counted independently of the model
+    z = result.z
+    d = result.d
+    bad = stream_a.over_range | (stream_a.code == 0) | (stream_a.code == 1023)
+    clean = np.zeros(len(z), dtype=bool)
+    clean[3:-3] = ~np.array([bad[shift:len(z) - 6 + shift] for shift in range(7)]).any(axis=0)
+    error = np.zeros(len(z), dtype=np.int64)
+    error[3:-3] = np.sign(16 * z[3:-3] - 9 * (z[2:-4] + z[4:-2]) + z[:-6] + z[6:])
+    large = (d < -1024) | (d > 1023)
+    product = error * np.sign(d)
+    lane = np.arange(len(z)) % 8
+    gated = 0
+    for window in result.windows:
+        span = slice(window.start, window.stop)
+        inside = clean[span] & large[span]
+        assert np.array_equal(window.skw_hits, np.bincount(lane[span][inside], minlength=8))
+        assert np.array_equal(window.skw, np.bincount(lane[span][inside], product[span][inside], 8))
+        gated += int(np.sum(clean[span] & ~large[span]))
+    print(f"{len(result.windows)} windows, {gated} clean samples left out by the gate")
+    assert gated > 0
+
+    # steps only after the last window of each group of four
+    settings = model.Settings(diff_taps=5, window_log2=8, lms_timeout=64, skew_en=True, skew_step=4)
+    result = model.run_converter(stream_a, settings, state=model.ConverterState(skew=skew.copy()))
+    moved = np.array([np.any(window.skew_directions != 0) for window in result.windows])
+    index = np.arange(len(moved))
+    assert not moved[index % 4 != 3].any()
+    assert moved[index % 4 == 3].sum() > len(moved) // 8
+
+
+def test_live_b_skew_tracks_within_band():
+    import skew_edge_study as study
+
+    expected = study.expected_coefficient(0.1)
+    verdicts = []
+    for seed in range(1, 11):
+        trace = study.closed_loop(1, 0.1, seed)
+        ok, first, lowest = study.bench_verdict(trace, expected)
+        verdicts.append(ok)
+        print(f"seed {seed}: first in band {first}, lowest after {lowest}, at window 1600 {trace[-1]}")
+    assert sum(verdicts) >= 9
 
 
 # REGISTER VIEW AND VECTORS

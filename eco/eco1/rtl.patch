@@ -1,8 +1,7 @@
-diff --git a/rtl/files.f b/rtl/files.f
-index 865054f..eeaea3a 100644
---- a/rtl/files.f
-+++ b/rtl/files.f
-@@ -8,6 +8,7 @@ rtl/stream_align.sv
+diff -ruN a/rtl/files.f b/rtl/files.f
+--- a/rtl/files.f	2026-12-24 01:21:30.842500691 +0000
++++ b/rtl/files.f	2026-12-24 01:21:30.865942559 +0000
+@@ -8,6 +8,7 @@
  rtl/prefix_adder.sv
  rtl/corr_lane.sv
  rtl/deriv.sv
@@ -10,11 +9,159 @@ index 865054f..eeaea3a 100644
  rtl/skew_corr.sv
  rtl/gain_track.sv
  rtl/fusion.sv
-diff --git a/rtl/reg_port.sv b/rtl/reg_port.sv
-index 6efb9dc..7dfed1f 100644
---- a/rtl/reg_port.sv
-+++ b/rtl/reg_port.sv
-@@ -28,6 +28,10 @@ module reg_port (
+diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
+--- a/rtl/lms_est.sv	2026-12-24 01:21:30.842757882 +0000
++++ b/rtl/lms_est.sv	2026-12-24 01:57:44.333043540 +0000
+@@ -65,6 +65,18 @@
+     return total;
+   endfunction
+ 
++  function automatic logic signed [25:0] widen(input logic signed [19:0] value);
++    return {{6{value[19]}}, value};
++  endfunction
++
++  function automatic logic signed [25:0] sixteen(input logic signed [19:0] value);
++    return {{2{value[19]}}, value, 4'd0};
++  endfunction
++
++  function automatic logic signed [25:0] nine(input logic signed [25:0] value);
++    return {value[22:0], 3'd0} + value;
++  endfunction
++
+   function automatic logic [1:0] sign_product(input logic [1:0] a, input logic [1:0] b);
+     return {a[1] ^ b[1], a[0] & b[0]};
+   endfunction
+@@ -86,6 +98,9 @@
+     logic [1:0]         word_fraction [4];
+     logic               word_frame;
+     logic               clean_last;       // sample 3 of the word before
++    logic [3:0]         word_clean;
++    logic signed [25:0] word_cubic [4];   // skew error without the next word's samples
++    logic [3:0]         word_skew_counted;
+ 
+     always_comb begin
+       for (int j = 0; j < 4; j++) begin
+@@ -127,6 +142,27 @@
+       .sum      (last_sum)
+     );
+ 
++    // Skew error es = 16 z[n] - 9 (z[n-1] + z[n+1]) + z[n-3] + z[n+3]. The terms of the word and
++    // of the word before are summed on the way in, and the next word's terms are added later.
++    logic signed [25:0] cubic_in [4];
++
++    always_comb begin
++      cubic_in[0] = sixteen(next_z[0]) - nine(widen(word_z[3]) + widen(next_z[1])) + widen(word_z[1]) + widen(next_z[3]);
++      cubic_in[1] = sixteen(next_z[1]) - nine(widen(next_z[0]) + widen(next_z[2])) + widen(word_z[2]);
++      cubic_in[2] = sixteen(next_z[2]) - nine(widen(next_z[1]) + widen(next_z[3])) + widen(word_z[3]);
++      cubic_in[3] = sixteen(next_z[3]) - nine(widen(next_z[2])) + widen(next_z[0]);
++    end
++
++    always_ff @(posedge clk) begin
++      for (int j = 0; j < 4; j++)
++        word_cubic[j] <= cubic_in[j];
++      word_skew_counted[0] <= &word_clean[3:1] && &next_clean;
++      word_skew_counted[1] <= &word_clean[3:2] && &next_clean;
++      word_skew_counted[2] <= word_clean[3] && &next_clean;
++      word_skew_counted[3] <= &next_clean;
++      word_clean <= next_clean;
++    end
++
+     always_ff @(posedge clk) begin
+       for (int j = 0; j < 3; j++)
+         word_pair[j] <= pair_sum[j];
+@@ -153,6 +189,9 @@
+     logic [3:0]         error_negative;
+     logic [1:0]         error_sign [4];
+     logic [3:0]         counted;
++    logic signed [25:0] cubic [4];
++    logic [1:0]         skew_error_sign [4];
++    logic [3:0]         skew_counted;
+     logic [3:0]         hit_any;
+     logic [3:0]         hit_segment;
+     logic [1:0]         ofs_sign [4];
+@@ -188,14 +227,28 @@
+       counted[3] = word_counted[3] && next_clean[0];
+     end
+ 
++    always_comb begin
++      cubic[0] = word_cubic[0];
++      cubic[1] = word_cubic[1] + widen(next_z[0]);
++      cubic[2] = word_cubic[2] + widen(next_z[1]);
++      cubic[3] = word_cubic[3] - nine(widen(next_z[0])) + widen(next_z[2]);
++      for (int j = 0; j < 4; j++)
++        skew_error_sign[j] = {cubic[j][25], cubic[j] != '0};
++      skew_counted[0] = word_skew_counted[0];
++      skew_counted[1] = word_skew_counted[1] && next_clean[0];
++      skew_counted[2] = word_skew_counted[2] && &next_clean[1:0];
++      skew_counted[3] = word_skew_counted[3] && &next_clean[2:0];
++    end
++
+     always_ff @(posedge clk) begin
+       for (int j = 0; j < 4; j++) begin
+         hit_segment[j] <= counted[j] && word_segment[j] == pointer;
+         ofs_sign[j] <= error_sign[j];
+         slp_sign[j] <= sign_product(error_sign[j], word_fraction[j]);
+-        skw_sign[j] <= sign_product(error_sign[j], word_d_sign[j]);
++        skw_sign[j] <= sign_product(skew_error_sign[j], word_d_sign[j]);
+       end
+-      hit_any <= counted;
++      for (int j = 0; j < 4; j++)
++        hit_any[j] <= skew_counted[j] && word_d_sign[j][0];
+       hit_frame <= word_frame;
+       if (rst)
+         hit_counting <= 1'b0;
+@@ -213,6 +266,8 @@
+     logic [15:0] skw_hits [8];
+     logic [15:0] skw [8];
+ 
++    logic        skew_group_end;
++
+     assign count_now = state == COUNT && hit_counting;
+     assign clear_counters = state == WAIT && pending[8*x +: 8] == '0;
+ 
+@@ -230,12 +285,16 @@
+           hits[s] <= '0;
+           ofs[s] <= '0;
+           slp[s] <= '0;
+-          skw_hits[s] <= '0;
+-          skw[s] <= '0;
+         end else if (count_now && hit_frame == (s < 4)) begin
+           hits[s] <= step_count(hits[s], hit_segment[s % 4]);
+           ofs[s] <= step_sum(ofs[s], hit_segment[s % 4] ? ofs_sign[s % 4] : 2'b00);
+           slp[s] <= step_sum(slp[s], hit_segment[s % 4] ? slp_sign[s % 4] : 2'b00);
++        end
++        // The skew counts run over a group of four windows.
++        if (rst || (clear_counters && skew_group_end)) begin
++          skw_hits[s] <= '0;
++          skw[s] <= '0;
++        end else if (count_now && hit_frame == (s < 4)) begin
+           skw_hits[s] <= step_count(skw_hits[s], hit_any[s % 4]);
+           skw[s] <= step_sum(skw[s], hit_any[s % 4] ? skw_sign[s % 4] : 2'b00);
+         end
+@@ -265,6 +324,10 @@
+       end
+     end
+ 
++    // From the window's end to the next window, the count is a multiple of four after the last
++    // window of a group.
++    assign skew_group_end = window_count[1:0] == 2'b00;
++
+     // DECISION SEQUENCE
+     // One sub-ADC per cycle is compared with all eight, in three stages.
+     logic [3:0]         decide_step;
+@@ -355,7 +418,7 @@
+ 
+     assign offset_update = table_enable && !hits_short && ones(high_ofs) == 4'd4 && ones(low_ofs) == 4'd4;
+     assign slope_update = table_enable && !hits_short && ones(high_slp) == 4'd4 && ones(low_slp) == 4'd4;
+-    assign skew_update = skew_enable && !skw_hits_short && ones(high_skw) == 4'd4 && ones(low_skw) == 4'd4;
++    assign skew_update = skew_enable && skew_group_end && !skw_hits_short && ones(high_skw) == 4'd4 && ones(low_skw) == 4'd4;
+ 
+     always_ff @(posedge clk) begin
+       if (state == HOLD) begin
+diff -ruN a/rtl/reg_port.sv b/rtl/reg_port.sv
+--- a/rtl/reg_port.sv	2026-12-24 01:21:30.843452844 +0000
++++ b/rtl/reg_port.sv	2026-12-24 01:21:30.866177018 +0000
+@@ -28,6 +28,10 @@
    logic       request_level;
    logic       done_sync;
    logic       accept;
@@ -25,7 +172,7 @@ index 6efb9dc..7dfed1f 100644
  
    // REQUEST HISTORY
    // The domain reset ends four edges after cfg_rst_n rises. A request seen low
-@@ -37,8 +41,24 @@ module reg_port (
+@@ -37,8 +41,24 @@
      request_low <= {request_low[2:0], !cfg_req};
    end
  
@@ -51,7 +198,7 @@ index 6efb9dc..7dfed1f 100644
  
    always_ff @(posedge cfg_clk) begin
      if (cfg_rst) begin
-@@ -100,4 +120,16 @@ module reg_port (
+@@ -100,4 +120,16 @@
      .q   (done_sync)
    );
  
@@ -68,11 +215,9 @@ index 6efb9dc..7dfed1f 100644
 +  );
 +
  endmodule
-diff --git a/rtl/round_source.sv b/rtl/round_source.sv
-new file mode 100644
-index 0000000..c1fa106
---- /dev/null
-+++ b/rtl/round_source.sv
+diff -ruN a/rtl/round_source.sv b/rtl/round_source.sv
+--- a/rtl/round_source.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/rtl/round_source.sv	2026-12-24 01:21:30.866326919 +0000
 @@ -0,0 +1,22 @@
 +// Pseudo-random rounding terms for the skew products, restarted with every read run.
 +module round_source (
@@ -96,11 +241,10 @@ index 0000000..c1fa106
 +  end
 +
 +endmodule
-diff --git a/rtl/skew_corr.sv b/rtl/skew_corr.sv
-index d4e1a1f..e27fe4c 100644
---- a/rtl/skew_corr.sv
-+++ b/rtl/skew_corr.sv
-@@ -9,6 +9,7 @@ module skew_corr #(
+diff -ruN a/rtl/skew_corr.sv b/rtl/skew_corr.sv
+--- a/rtl/skew_corr.sv	2026-12-24 01:21:30.843704876 +0000
++++ b/rtl/skew_corr.sv	2026-12-24 01:27:02.531417994 +0000
+@@ -9,16 +9,18 @@
    input  logic [16:0]                          in_y,
    input  logic [derivative_width(DIFF_TAPS)-1:0] in_d,
    input  logic [11:0]                          in_k,
@@ -108,7 +252,19 @@ index d4e1a1f..e27fe4c 100644
    input  logic [SIDE_W-1:0]                    in_side,
    output logic                                 out_valid,
    output logic [19:0]                          out_z,
-@@ -78,9 +79,12 @@ module skew_corr #(
+-  output logic [1:0]                           out_d_sign,
++  output logic [1:0]                           out_d_sign, // {d < 0, d outside SKEW_SHIFT - 6 signed bits}
+   output logic [SIDE_W-1:0]                    out_side
+ );
+ 
+   localparam int D_W        = derivative_width(DIFF_TAPS);
+   localparam int SKEW_SHIFT = DIFF_TAPS == 5 ? 17 : DIFF_TAPS == 7 ? 19 : DIFF_TAPS == 9 ? 23 : 24;
+   localparam int WIDE       = SKEW_SHIFT + 20;
++  localparam int GATE_W     = SKEW_SHIFT - 6;
+ 
+   // Tap weight C[i] of the differentiator
+   function automatic int tap_weight(input int taps, input int i);
+@@ -78,9 +80,12 @@
        row[6][2*k] = invert[k];
      end
  
@@ -124,11 +280,28 @@ index d4e1a1f..e27fe4c 100644
  
      {carry_1a, sum_1a} = compress(row[0], row[1], row[2]);
      {carry_1b, sum_1b} = compress(row[3], row[4], row[5]);
-diff --git a/rtl/sogamoso_dfe.sv b/rtl/sogamoso_dfe.sv
-index 63fe845..cf77253 100644
---- a/rtl/sogamoso_dfe.sv
-+++ b/rtl/sogamoso_dfe.sv
-@@ -233,6 +233,20 @@ module sogamoso_dfe #(
+@@ -95,12 +100,16 @@
+   logic [WIDE-1:0]   product_carry;
+   logic [1:0]        d_sign_1;
+   logic [SIDE_W-1:0] side_1;
++  logic              d_large;
++
++  // Only samples with a large derivative carry skew information in the estimator.
++  assign d_large = |in_d[D_W-1:GATE_W-1] && !(&in_d[D_W-1:GATE_W-1]);
+ 
+   always_ff @(posedge clk) begin
+     valid_1 <= ~rst & in_valid;
+     product_sum <= sum_4;
+     product_carry <= carry_4;
+-    d_sign_1 <= {in_d[D_W-1], |in_d};
++    d_sign_1 <= {in_d[D_W-1], d_large};
+     side_1 <= in_side;
+   end
+ 
+diff -ruN a/rtl/sogamoso_dfe.sv b/rtl/sogamoso_dfe.sv
+--- a/rtl/sogamoso_dfe.sv	2026-12-24 01:21:30.843973479 +0000
++++ b/rtl/sogamoso_dfe.sv	2026-12-24 01:21:30.866761222 +0000
+@@ -233,6 +233,20 @@
    logic [4*12-1:0]  skew_side_a;
    logic [4*12-1:0]  skew_side_b;
  
@@ -149,7 +322,7 @@ index 63fe845..cf77253 100644
    // LANES
    for (genvar k = 0; k < 4; k++) begin : g_lane
      logic [11:0] coefficient_a;
-@@ -316,6 +330,7 @@ module sogamoso_dfe #(
+@@ -316,6 +330,7 @@
        .in_y       (deriv_y_a[17*k +: 17]),
        .in_d       (deriv_d_a[D_W*k +: D_W]),
        .in_k       (coefficient_a),
@@ -157,7 +330,7 @@ index 63fe845..cf77253 100644
        .in_side    (deriv_side_a[12*k +: 12]),
        .out_valid  (skew_valid_a[k]),
        .out_z      (skew_z_a[20*k +: 20]),
-@@ -333,6 +348,7 @@ module sogamoso_dfe #(
+@@ -333,6 +348,7 @@
        .in_y       (deriv_y_b[17*k +: 17]),
        .in_d       (deriv_d_b[D_W*k +: D_W]),
        .in_k       (coefficient_b),
