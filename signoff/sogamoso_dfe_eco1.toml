@@ -16,25 +16,24 @@ from = ["u_reg_port.flush_level", "u_reg_port.u_sync_flush.q"]
 reason = "register port flush, raised by the cfg_clk reset into core_clk and answered back into cfg_clk, each level through its own sync_bit"
 
 # ECO GOALS
-# From the netlist patch before the database run: 1,127 new cells and 754 removed. The register
-# port's flush takes 115 and 101 of them, and the rounding term's generator and the low columns of
-# the eight skew compressor trees the rest. The patch reuses no routed net that is deeper than its
-# counterpart in the patched synthesis, because a first patch that did missed setup by 86 ps at
-# placement. Repair may add up to 150 buffers: that trial's repair added 80, and run 024 put 30 on
-# the port's accept net. The 2,649 nets that the patch touches, the neighbours' nets that lose their
-# wires for pin access (12,290 for the 2,256 touched nets of the trial) and the router's own rip-up
-# are rerouted.
+# From the netlist patch before the database run: 11,325 new cells and 5,071 removed, 278 of the
+# new cells flops. The skew statistic takes most of them: the cubic residual's adders for the eight
+# samples of a cycle, the registers of its partial sums, and the skew counters' next state for the
+# group of four windows. The register port's flush and the rounding term take about 1,100 new cells,
+# as in the first build of the ECO. Repair may add up to 675 buffers, against 80 to 150 for the
+# first build's 1,127 new cells. The 19,729 nets that the patch touches and their neighbours that
+# lose wires for pin access (3.8 nets for each touched net in run 028) are rerouted.
 [[goal]]
 figure = "cells_added"
-max = 1280
+max = 12000
 
 [[goal]]
 figure = "cells_removed"
-max = 760
+max = 5100
 
 [[goal]]
 figure = "nets_rerouted"
-max = 16000
+max = 80000
 
 # HAND-OFF VIEWS
 [[rebuilt]]

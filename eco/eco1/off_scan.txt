@@ -1,19 +1,249 @@
-u_reg_port.flush_level$_SDFFE_PP1P_
+u_fusion.held_zb\[21\]$_DFF_P_
+u_fusion.held_zb\[22\]$_DFF_P_
+u_fusion.held_zb\[23\]$_DFF_P_
+u_fusion.held_zb\[24\]$_DFF_P_
+u_fusion.held_zb\[25\]$_DFF_P_
+u_fusion.held_zb\[26\]$_DFF_P_
+u_fusion.held_zb\[27\]$_DFF_P_
+u_fusion.held_zb\[28\]$_DFF_P_
+u_fusion.held_zb\[29\]$_DFF_P_
+u_fusion.held_zb\[30\]$_DFF_P_
+u_fusion.held_zb\[31\]$_DFF_P_
+u_fusion.held_zb\[32\]$_DFF_P_
+u_fusion.held_zb\[33\]$_DFF_P_
+u_fusion.held_zb\[34\]$_DFF_P_
+u_fusion.held_zb\[35\]$_DFF_P_
+u_fusion.held_zb\[36\]$_DFF_P_
+u_fusion.held_zb\[37\]$_DFF_P_
+u_fusion.held_zb\[38\]$_DFF_P_
+u_fusion.held_zb\[39\]$_DFF_P_
+u_lms.g_conv\[0\].word_clean\[1\]$_DFF_P_
+u_lms.g_conv\[0\].word_clean\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[0\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[10\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[11\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[12\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[13\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[14\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[15\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[16\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[17\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[18\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[19\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[1\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[20\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[21\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[22\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[23\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[24\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[3\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[4\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[5\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[6\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[7\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[8\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[9\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[0\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[10\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[11\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[12\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[13\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[14\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[15\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[16\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[17\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[18\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[19\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[1\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[20\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[21\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[22\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[23\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[24\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[3\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[4\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[5\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[6\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[7\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[8\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[9\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[0\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[10\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[11\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[12\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[13\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[14\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[15\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[16\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[17\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[18\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[19\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[1\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[20\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[21\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[22\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[23\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[24\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[3\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[4\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[5\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[6\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[7\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[8\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[9\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[0\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[10\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[11\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[12\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[13\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[14\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[15\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[16\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[17\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[18\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[19\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[1\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[20\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[21\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[22\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[23\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[24\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[3\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[4\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[5\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[6\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[7\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[8\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[9\]$_DFF_P_
+u_lms.g_conv\[0\].word_skew_counted\[0\]$_DFF_P_
+u_lms.g_conv\[0\].word_skew_counted\[1\]$_DFF_P_
+u_lms.g_conv\[0\].word_skew_counted\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_skew_counted\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_clean\[1\]$_DFF_P_
+u_lms.g_conv\[1\].word_clean\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[0\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[10\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[11\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[12\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[13\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[14\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[15\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[16\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[17\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[18\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[19\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[1\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[20\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[21\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[22\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[23\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[24\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[4\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[5\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[6\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[7\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[8\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[9\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[0\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[10\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[11\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[12\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[13\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[14\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[15\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[16\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[17\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[18\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[19\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[1\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[20\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[21\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[22\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[23\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[24\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[4\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[5\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[6\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[7\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[8\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[9\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[0\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[10\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[11\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[12\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[13\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[14\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[15\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[16\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[17\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[18\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[19\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[1\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[20\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[21\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[22\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[23\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[24\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[4\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[5\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[6\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[7\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[8\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[9\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[0\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[10\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[11\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[12\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[13\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[14\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[15\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[16\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[17\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[18\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[19\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[1\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[20\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[21\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[22\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[23\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[24\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[4\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[5\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[6\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[7\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[8\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[9\]$_DFF_P_
+u_lms.g_conv\[1\].word_skew_counted\[0\]$_DFF_P_
+u_lms.g_conv\[1\].word_skew_counted\[1\]$_DFF_P_
+u_lms.g_conv\[1\].word_skew_counted\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_skew_counted\[3\]$_DFF_P_
 u_reg_port.draining$_SDFFE_PP1P_
+u_reg_port.flush_level$_SDFFE_PP1P_
 u_reg_port.u_sync_flush.first$_DFF_P_
 u_reg_port.u_sync_flush.q$_DFF_P_
 u_reg_port.u_sync_flush_seen.first$_DFF_P_
 u_reg_port.u_sync_flush_seen.q$_DFF_P_
 u_round.state\[0\]$_SDFF_PP1_
-u_round.state\[1\]$_SDFF_PP0_
-u_round.state\[2\]$_SDFF_PP1_
-u_round.state\[3\]$_SDFF_PP1_
-u_round.state\[4\]$_SDFF_PP0_
-u_round.state\[5\]$_SDFF_PP1_
-u_round.state\[6\]$_SDFF_PP0_
-u_round.state\[7\]$_SDFF_PP0_
-u_round.state\[8\]$_SDFF_PP0_
-u_round.state\[9\]$_SDFF_PP0_
 u_round.state\[10\]$_SDFF_PP1_
 u_round.state\[11\]$_SDFF_PP1_
 u_round.state\[12\]$_SDFF_PP1_
@@ -24,6 +254,7 @@ u_round.state\[16\]$_SDFF_PP1_
 u_round.state\[17\]$_SDFF_PP1_
 u_round.state\[18\]$_SDFF_PP0_
 u_round.state\[19\]$_SDFF_PP0_
+u_round.state\[1\]$_SDFF_PP0_
 u_round.state\[20\]$_SDFF_PP1_
 u_round.state\[21\]$_SDFF_PP1_
 u_round.state\[22\]$_SDFF_PP1_
@@ -34,6 +265,14 @@ u_round.state\[26\]$_SDFF_PP1_
 u_round.state\[27\]$_SDFF_PP0_
 u_round.state\[28\]$_SDFF_PP1_
 u_round.state\[29\]$_SDFF_PP1_
+u_round.state\[2\]$_SDFF_PP1_
 u_round.state\[30\]$_SDFF_PP0_
 u_round.state\[31\]$_SDFF_PP1_
 u_round.state\[32\]$_SDFF_PP1_
+u_round.state\[3\]$_SDFF_PP1_
+u_round.state\[4\]$_SDFF_PP0_
+u_round.state\[5\]$_SDFF_PP1_
+u_round.state\[6\]$_SDFF_PP0_
+u_round.state\[7\]$_SDFF_PP0_
+u_round.state\[8\]$_SDFF_PP0_
+u_round.state\[9\]$_SDFF_PP0_

@@ -379,6 +379,8 @@ class Patch:
             nets.sort()
         self.hints = set()
         self.depth_margin = None
+        self.fed_by_new = set()
+        self.realized_fed = {}
 
     def _rank(self, net):
         """Logic outputs first, then a port's input buffer, other buffers, and the port itself."""
@@ -452,6 +454,13 @@ class Patch:
         """A routed net that carries 'value', copying gates of the new netlist. A routed net
         deeper than the patched netlist's is not taken, so that the patch keeps the patched
         netlist's depth."""
+        # A net fed by a new register is copied by structure: random patterns can take it for a
+        # routed net whose function differs only in rare states (es != 0 against e != 0).
+        fed = new_net in self.fed_by_new
+        if fed:
+            if new_net in self.realized_fed:
+                return self.realized_fed[new_net]
+            return self._copy(value, new_net, fed)
         limit = self.new.depth(new_net) + self.depth_margin if self.depth_margin is not None else None
         if self.existing(value, limit) is not None:
             return self.existing(value, limit)
@@ -463,6 +472,12 @@ class Patch:
             self._add_instance(self.inverter, {"A": self.existing(negate(value), inverted_limit), "Y": net})
             self.realized[value] = net
             return net
+        return self._copy(value, new_net, fed)
+
+    def _copy(self, value, new_net, fed):
+        """The patched netlist's gate or register for 'new_net', with its inputs realized."""
+        cache = self.realized_fed if fed else self.realized
+        key = new_net if fed else value
         source = self.new.driver.get(new_net)
         if source is None or source[0] == "port":
             raise SystemExit(f"eco_netlist: no routed net for {new_net}")
@@ -475,7 +490,7 @@ class Patch:
             if instance in self.final.netlist.instances:
                 raise SystemExit(f"eco_netlist: register {instance} exists but its output was not found")
             net = self._add_net()
-            self.realized[value] = net
+            cache[key] = net
             self._add_instance(master, {pin: net}, name=instance)
             self.pending_flops.append(instance)
             return net
@@ -485,12 +500,12 @@ class Patch:
         for input_pin in cell.inputs:
             if input_pin in pins:
                 connections[input_pin] = self.realize(self.new.lookup(pins[input_pin]), pins[input_pin])
-        if value in self.realized:
-            return self.realized[value]
+        if key in cache:
+            return cache[key]
         net = self._add_net()
         connections[pin] = net
         self._add_instance(master, connections)
-        self.realized[value] = net
+        cache[key] = net
         return net
 
     def connect_flops(self, clock_net_of):
@@ -618,8 +633,28 @@ def main():
 
     patched_sinks = {(patched.alias.get(key[0], key[0]), key[1]): net
                      for key, net in patched.sinks().items() if not inserted(key)}
+    # Nets of the patched netlist that a new register feeds, through logic only.
+    new_registers = {name for name in registers(patched) - registers(released) if name not in patched.alias}
+    fed_by_new = set()
+    frontier = []
+    for name in new_registers:
+        master, pins = patched.netlist.instances[name]
+        frontier.extend(pins[p] for p in cells[master].outputs if p in pins)
+    while frontier:
+        net = frontier.pop()
+        if net in fed_by_new:
+            continue
+        fed_by_new.add(net)
+        for instance, pin in patched.loads.get(net, []):
+            if instance == "alias":
+                frontier.append(pin)
+                continue
+            master, pins = patched.netlist.instances[instance]
+            if not cells[master].sequential:
+                frontier.extend(pins[p] for p in cells[master].outputs if p in pins)
     changed = [key for key, net in patched_sinks.items()
-               if key not in routed_sinks or patched.lookup(net) != routed.lookup(routed_sinks[key])]
+               if key not in routed_sinks or net in fed_by_new
+               or patched.lookup(net) != routed.lookup(routed_sinks[key])]
     removed_sinks = [key for key in released_sinks if key not in patched_sinks]
     print(f"eco_netlist: {len(changed)} sinks change, {len(removed_sinks)} sinks are removed")
     for key in removed_sinks:
@@ -637,6 +672,7 @@ def main():
     routed.buffers = buffers
     patched.buffers = buffers
     patch = Patch(routed, patched, args.prefix, buffers)
+    patch.fed_by_new = fed_by_new
     patch.inverter = args.inverter
     patch.depth_margin = args.depth_margin
     for key in changed:
