@@ -167,6 +167,62 @@ dict for {name peers} $eco_clock_peers {
 }
 set eco_nets [lsort -unique $eco_nets]
 
+# NEW LOADS ON RELEASED NETS
+# Repair cannot buffer a net in front of a held released cell (RSZ-3006 in run 030), so a released
+# signal net that the patch gives eight new loads or more drives them through a buffer of its own,
+# placed at their centre. Repair then works on the buffer's net.
+set new_names [dict create]
+foreach name $eco_cells {
+    dict set new_names $name 1
+}
+set isolation_master [$db findMaster BUFx4_ASAP7_75t_R]
+set isolated 0
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet_* $name]} {
+        continue
+    }
+    set new_loads {}
+    set driven_by_new 0
+    foreach iterm [$net getITerms] {
+        set owner [[$iterm getInst] getName]
+        if {![dict exists $new_names $owner]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            set driven_by_new 1
+        } elseif {[$iterm isInputSignal]} {
+            lappend new_loads $iterm
+        }
+    }
+    if {$driven_by_new || [llength $new_loads] < 8} {
+        continue
+    }
+    set xs 0
+    set ys 0
+    foreach iterm $new_loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    incr isolated
+    set buffer [odb::dbInst_create $block $isolation_master "eco1_isolation_$isolated"]
+    set buffered [odb::dbNet_create $block "eco1_isolation_net_$isolated"]
+    $buffer setLocation [expr {$xs / [llength $new_loads]}] [expr {$ys / [llength $new_loads]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    lappend eco_cells [$buffer getName]
+    lappend new_insts $buffer
+    lappend eco_nets [$buffered getName]
+}
+global_connect
+utl::info FLW 966 "ECO: $isolated released nets drive their new loads through a buffer."
+
 # REPAIR OF WHAT THE ECO TOUCHED
 # Released cells are held by dont_touch, so that repair leaves the released logic as it is. The
 # flags are set on the database objects by name, because get_cells reads the escaped brackets of
