@@ -752,17 +752,22 @@ We keep the patched RTL and bench as patches in ``eco/``, applied by make to a c
 settings and simulating the release's synthesized netlist, the patched one and the routed one on
 the same 4,096 random patterns at registers, macros and ports. A register input whose values differ
 gets the patched cone, copied down to nets that the routed netlist already carries with the same
-values, and the patched routed netlist is simulated again against the patched one. Equal values
-are no proof, and sign-off's equivalence check then proves the result. Gates left without loads
-are removed. The new flops are plain DFFHQN cells and stay off the scan chains: four ``sync_bit``
-flops, the port's flush and drain flops and the 33 flops of ``round_source``. They are listed in
-``eco/eco1/off_scan.txt``.
+values, and the patched routed netlist is simulated again against the patched one. A net that a
+new register feeds is copied gate by gate and never matched by its values, because random patterns
+cannot tell ``es != 0`` of the cubic residual from ``e != 0`` of the release, and the first patch of
+run 030 left the registers of sample 0's residual out. Equal values are no proof, and sign-off's
+equivalence check then proves the result. Gates left without loads are removed. The 278 new flops
+are plain DFFHQN cells and stay off the scan chains: four ``sync_bit`` flops, the port's flush and
+drain flops, the 33 flops of ``round_source`` and the skew statistic's partial sums and flags. They
+are listed in ``eco/eco1/off_scan.txt``.
 
 In the database, no existing cell moves. New cells are placed at the centre of the pins that they
 connect and legalized alone. A new gate leaves out of that centre the nets driven by new flops and
 nets of more than ten pins, because a rounding bit feeds a lane of A and a lane of B far apart and
 would pull the gates of a tree away from it. A new flop then takes the clock leaf of the nearest
-flip-flop that shares its clock in the patched netlist. A routed net is reused by the patch only
+flip-flop that shares its clock in the patched netlist. A released net that the patch gives eight
+new loads or more drives them through a buffer of its own, because repair cannot buffer a net in
+front of a held released cell. A routed net is reused by the patch only
 where it is no deeper than its counterpart in the patched synthesis. Setup and hold are repaired on the nets that the ECO touched, the
 touched nets are routed again by incremental global and detailed routing, and fill is put back.
 Setup repair first sizes the new cells. Where it still fails, the released gates in front of the

@@ -169,34 +169,33 @@ set eco_nets [lsort -unique $eco_nets]
 
 # NEW LOADS ON RELEASED NETS
 # Repair cannot buffer a net in front of a held released cell (RSZ-3006 in run 030), so a released
-# signal net that the patch gives eight new loads or more drives them through a buffer of its own,
-# placed at their centre. Repair then works on the buffer's net.
-set new_names [dict create]
+# signal net that the patch gives four new loads or more drives them through a buffer of its own,
+# placed at their centre. Repair then works on the buffer's net. A net that repair still stops on
+# gets the same buffer, and repair runs again.
+set ::new_names [dict create]
 foreach name $eco_cells {
-    dict set new_names $name 1
+    dict set ::new_names $name 1
 }
-set isolation_master [$db findMaster BUFx4_ASAP7_75t_R]
-set isolated 0
-foreach name $eco_nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet_* $name]} {
-        continue
+set ::isolated 0
+proc isolate_new_loads {net min_loads} {
+    set block [ord::get_db_block]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet_* [$net getName]]} {
+        return ""
     }
     set new_loads {}
-    set driven_by_new 0
     foreach iterm [$net getITerms] {
-        set owner [[$iterm getInst] getName]
-        if {![dict exists $new_names $owner]} {
+        if {![dict exists $::new_names [[$iterm getInst] getName]]} {
             continue
         }
         if {[$iterm isOutputSignal]} {
-            set driven_by_new 1
-        } elseif {[$iterm isInputSignal]} {
+            return ""
+        }
+        if {[$iterm isInputSignal]} {
             lappend new_loads $iterm
         }
     }
-    if {$driven_by_new || [llength $new_loads] < 8} {
-        continue
+    if {[llength $new_loads] < $min_loads} {
+        return ""
     }
     set xs 0
     set ys 0
@@ -205,9 +204,10 @@ foreach name $eco_nets {
         set xs [expr {$xs + $x}]
         set ys [expr {$ys + $y}]
     }
-    incr isolated
-    set buffer [odb::dbInst_create $block $isolation_master "eco1_isolation_$isolated"]
-    set buffered [odb::dbNet_create $block "eco1_isolation_net_$isolated"]
+    incr ::isolated
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set buffer [odb::dbInst_create $block $master "eco1_isolation_$::isolated"]
+    set buffered [odb::dbNet_create $block "eco1_isolation_net_$::isolated"]
     $buffer setLocation [expr {$xs / [llength $new_loads]}] [expr {$ys / [llength $new_loads]}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
@@ -216,12 +216,19 @@ foreach name $eco_nets {
         $iterm disconnect
         $iterm connect $buffered
     }
-    lappend eco_cells [$buffer getName]
-    lappend new_insts $buffer
-    lappend eco_nets [$buffered getName]
+    dict set ::new_names [$buffer getName] 1
+    return $buffer
+}
+foreach name $eco_nets {
+    set buffer [isolate_new_loads [$block findNet $name] 4]
+    if {$buffer ne ""} {
+        lappend eco_cells [$buffer getName]
+        lappend new_insts $buffer
+        lappend eco_nets [[[$buffer findITerm Y] getNet] getName]
+    }
 }
 global_connect
-utl::info FLW 966 "ECO: $isolated released nets drive their new loads through a buffer."
+utl::info FLW 966 "ECO: $::isolated released nets drive their new loads through a buffer."
 
 # REPAIR OF WHAT THE ECO TOUCHED
 # Released cells are held by dont_touch, so that repair leaves the released logic as it is. The
@@ -241,7 +248,24 @@ set names_before [dict create]
 foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
-repair_design_helper
+for {set attempt 1} {1} {incr attempt} {
+    if {![catch {repair_design_helper} message]} {
+        break
+    }
+    if {$attempt > 40 || ![regexp {RSZ-3006.* net (\S+)} $message -> stopped]} {
+        error $message
+    }
+    set buffer [isolate_new_loads [$block findNet $stopped] 1]
+    if {$buffer eq ""} {
+        error $message
+    }
+    $buffer setDoNotTouch 0
+    lappend eco_cells [$buffer getName]
+    lappend new_insts $buffer
+    lappend eco_nets [[[$buffer findITerm Y] getNet] getName]
+    global_connect
+    utl::info FLW 969 "ECO: repair stopped on $stopped, whose new loads now have a buffer."
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -verbose
 
