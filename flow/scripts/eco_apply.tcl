@@ -248,23 +248,51 @@ set names_before [dict create]
 foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch {repair_design_helper} message]} {
-        break
+# Repair may put a buffer in front of a released cell on a touched net (RSZ-3006 in run 030 when
+# it could not). Such a load is freed for repair_design when it drives no touched net, and every
+# net that the ECO did not touch is held, so that repair resizes no freed cell.
+set touched_names [dict create]
+foreach name $eco_nets {
+    dict set touched_names $name 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_names [$net getName]] && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
     }
-    if {$attempt > 40 || ![regexp {RSZ-3006.* net (\S+)} $message -> stopped]} {
-        error $message
+}
+set freed_loads {}
+foreach name $eco_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
     }
-    set buffer [isolate_new_loads [$block findNet $stopped] 1]
-    if {$buffer eq ""} {
-        error $message
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![$inst isDoNotTouch]} {
+            continue
+        }
+        set drives_touched 0
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+                && [dict exists $touched_names [[$output getNet] getName]]} {
+                set drives_touched 1
+            }
+        }
+        if {!$drives_touched} {
+            $inst setDoNotTouch 0
+            lappend freed_loads $inst
+        }
     }
-    $buffer setDoNotTouch 0
-    lappend eco_cells [$buffer getName]
-    lappend new_insts $buffer
-    lappend eco_nets [[[$buffer findITerm Y] getNet] getName]
-    global_connect
-    utl::info FLW 969 "ECO: repair stopped on $stopped, whose new loads now have a buffer."
+}
+utl::info FLW 969 "ECO: [llength $freed_loads] released loads of touched nets are free for repair_design."
+repair_design_helper
+foreach inst $freed_loads {
+    $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
 }
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -verbose
