@@ -11,50 +11,128 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/fusion.sv
 diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
 --- a/rtl/lms_est.sv	2026-12-24 01:21:30.842757882 +0000
-+++ b/rtl/lms_est.sv	2026-12-24 01:57:44.333043540 +0000
-@@ -65,6 +65,18 @@
++++ b/rtl/lms_est.sv	2026-12-24 03:33:45.253084669 +0000
+@@ -65,6 +65,37 @@
      return total;
    endfunction
  
-+  function automatic logic signed [25:0] widen(input logic signed [19:0] value);
++  function automatic logic [25:0] widen(input logic [19:0] value);
 +    return {{6{value[19]}}, value};
 +  endfunction
 +
-+  function automatic logic signed [25:0] sixteen(input logic signed [19:0] value);
-+    return {{2{value[19]}}, value, 4'd0};
++  // Sixteen times a sample plus a constant below 16
++  function automatic logic [25:0] sixteen(input logic [19:0] value, input logic [3:0] constant);
++    return {{2{value[19]}}, value, constant};
 +  endfunction
 +
-+  function automatic logic signed [25:0] nine(input logic signed [25:0] value);
-+    return {value[22:0], 3'd0} + value;
++  // ~(8 x) and ~x, so that each row needs a +1 elsewhere
++  function automatic logic [25:0] not_eight(input logic [19:0] value);
++    return ~{{3{value[19]}}, value, 3'd0};
++  endfunction
++
++  function automatic logic [25:0] not_one(input logic [19:0] value);
++    return ~widen(value);
++  endfunction
++
++  // Carry-save add of three rows, {carry, sum}
++  function automatic logic [51:0] csa(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
++    logic [25:0] majority;
++    majority = (a & b) | (a & c) | (b & c);
++    return {majority[24:0], 1'b0, a ^ b ^ c};
++  endfunction
++
++  // a + b == 0 (mod 2^26) without a carry chain: every bit of a ^ b equals the carry that
++  // a | b sends up from the bit below.
++  function automatic logic sum_is_zero(input logic [25:0] a, input logic [25:0] b);
++    return (a ^ b) == {(a[24:0] | b[24:0]), 1'b0};
 +  endfunction
 +
    function automatic logic [1:0] sign_product(input logic [1:0] a, input logic [1:0] b);
      return {a[1] ^ b[1], a[0] & b[0]};
    endfunction
-@@ -86,6 +98,9 @@
+@@ -86,6 +117,9 @@
      logic [1:0]         word_fraction [4];
      logic               word_frame;
      logic               clean_last;       // sample 3 of the word before
 +    logic [3:0]         word_clean;
-+    logic signed [25:0] word_cubic [4];   // skew error without the next word's samples
++    logic [25:0]        word_cubic [4];   // skew error without the next word's samples
 +    logic [3:0]         word_skew_counted;
  
      always_comb begin
        for (int j = 0; j < 4; j++) begin
-@@ -127,6 +142,27 @@
+@@ -127,6 +161,86 @@
        .sum      (last_sum)
      );
  
 +    // Skew error es = 16 z[n] - 9 (z[n-1] + z[n+1]) + z[n-3] + z[n+3]. The terms of the word and
 +    // of the word before are summed on the way in, and the next word's terms are added later.
-+    logic signed [25:0] cubic_in [4];
++    // Each negated row is ~x, and its +1 sits in the low bits of the row of sixteen z[n]. Sample
++    // 3 also carries the +2 of the two rows that the next word adds.
++    logic [25:0] cubic_in [4];
++    logic [51:0] cubic_0a;
++    logic [51:0] cubic_0b;
++    logic [51:0] cubic_0c;
++    logic [51:0] cubic_0d;
++    logic [51:0] cubic_0e;
++    logic [51:0] cubic_1a;
++    logic [51:0] cubic_1b;
++    logic [51:0] cubic_1c;
++    logic [51:0] cubic_1d;
++    logic [51:0] cubic_2a;
++    logic [51:0] cubic_2b;
++    logic [51:0] cubic_2c;
++    logic [51:0] cubic_2d;
++    logic [51:0] cubic_3a;
++    logic [51:0] cubic_3b;
 +
 +    always_comb begin
-+      cubic_in[0] = sixteen(next_z[0]) - nine(widen(word_z[3]) + widen(next_z[1])) + widen(word_z[1]) + widen(next_z[3]);
-+      cubic_in[1] = sixteen(next_z[1]) - nine(widen(next_z[0]) + widen(next_z[2])) + widen(word_z[2]);
-+      cubic_in[2] = sixteen(next_z[2]) - nine(widen(next_z[1]) + widen(next_z[3])) + widen(word_z[3]);
-+      cubic_in[3] = sixteen(next_z[3]) - nine(widen(next_z[2])) + widen(next_z[0]);
++      cubic_0a = csa(sixteen(next_z[0], 4'd4), not_eight(word_z[3]), not_one(word_z[3]));
++      cubic_0b = csa(not_eight(next_z[1]), not_one(next_z[1]), widen(word_z[1]));
++      cubic_0c = csa(cubic_0a[25:0], cubic_0a[51:26], widen(next_z[3]));
++      cubic_0d = csa(cubic_0c[25:0], cubic_0c[51:26], cubic_0b[25:0]);
++      cubic_0e = csa(cubic_0d[25:0], cubic_0d[51:26], cubic_0b[51:26]);
++
++      cubic_1a = csa(sixteen(next_z[1], 4'd4), not_eight(next_z[0]), not_one(next_z[0]));
++      cubic_1b = csa(not_eight(next_z[2]), not_one(next_z[2]), widen(word_z[2]));
++      cubic_1c = csa(cubic_1a[25:0], cubic_1a[51:26], cubic_1b[25:0]);
++      cubic_1d = csa(cubic_1c[25:0], cubic_1c[51:26], cubic_1b[51:26]);
++
++      cubic_2a = csa(sixteen(next_z[2], 4'd4), not_eight(next_z[1]), not_one(next_z[1]));
++      cubic_2b = csa(not_eight(next_z[3]), not_one(next_z[3]), widen(word_z[3]));
++      cubic_2c = csa(cubic_2a[25:0], cubic_2a[51:26], cubic_2b[25:0]);
++      cubic_2d = csa(cubic_2c[25:0], cubic_2c[51:26], cubic_2b[51:26]);
++
++      cubic_3a = csa(sixteen(next_z[3], 4'd4), not_eight(next_z[2]), not_one(next_z[2]));
++      cubic_3b = csa(cubic_3a[25:0], cubic_3a[51:26], widen(next_z[0]));
 +    end
++
++    prefix_adder #(.WIDTH(26)) u_cubic_0 (
++      .a        (cubic_0e[25:0]),
++      .b        (cubic_0e[51:26]),
++      .carry_in (1'b0),
++      .sum      (cubic_in[0])
++    );
++
++    prefix_adder #(.WIDTH(26)) u_cubic_1 (
++      .a        (cubic_1d[25:0]),
++      .b        (cubic_1d[51:26]),
++      .carry_in (1'b0),
++      .sum      (cubic_in[1])
++    );
++
++    prefix_adder #(.WIDTH(26)) u_cubic_2 (
++      .a        (cubic_2d[25:0]),
++      .b        (cubic_2d[51:26]),
++      .carry_in (1'b0),
++      .sum      (cubic_in[2])
++    );
++
++    prefix_adder #(.WIDTH(26)) u_cubic_3 (
++      .a        (cubic_3b[25:0]),
++      .b        (cubic_3b[51:26]),
++      .carry_in (1'b0),
++      .sum      (cubic_in[3])
++    );
 +
 +    always_ff @(posedge clk) begin
 +      for (int j = 0; j < 4; j++)
@@ -69,27 +147,56 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      always_ff @(posedge clk) begin
        for (int j = 0; j < 3; j++)
          word_pair[j] <= pair_sum[j];
-@@ -153,6 +189,9 @@
+@@ -153,6 +267,13 @@
      logic [3:0]         error_negative;
      logic [1:0]         error_sign [4];
      logic [3:0]         counted;
-+    logic signed [25:0] cubic [4];
++    logic [25:0]        cubic_row_a [4];
++    logic [25:0]        cubic_row_b [4];
++    logic [51:0]        cubic_3c;
++    logic [51:0]        cubic_3d;
++    logic [3:0]         cubic_negative;
 +    logic [1:0]         skew_error_sign [4];
 +    logic [3:0]         skew_counted;
      logic [3:0]         hit_any;
      logic [3:0]         hit_segment;
      logic [1:0]         ofs_sign [4];
-@@ -188,14 +227,28 @@
+@@ -171,6 +292,20 @@
+       subtrahend[3] = {{2{next_z[0][19]}}, next_z[0]};
+     end
+ 
++    always_comb begin
++      for (int j = 0; j < 4; j++)
++        skew_error_sign[j] = {cubic_negative[j], !sum_is_zero(cubic_row_a[j], cubic_row_b[j])};
++    end
++
++    for (genvar j = 0; j < 4; j++) begin : g_cubic_sign
++      prefix_adder #(.WIDTH(26), .SKIP(25)) u_sign (
++        .a        (cubic_row_a[j]),
++        .b        (cubic_row_b[j]),
++        .carry_in (1'b0),
++        .sum      (cubic_negative[j])
++      );
++    end
++
+     for (genvar j = 0; j < 4; j++) begin : g_error
+       prefix_adder #(.WIDTH(22), .SKIP(21)) u_sign (
+         .a        (twice_z[j]),
+@@ -188,14 +323,32 @@
        counted[3] = word_counted[3] && next_clean[0];
      end
  
 +    always_comb begin
-+      cubic[0] = word_cubic[0];
-+      cubic[1] = word_cubic[1] + widen(next_z[0]);
-+      cubic[2] = word_cubic[2] + widen(next_z[1]);
-+      cubic[3] = word_cubic[3] - nine(widen(next_z[0])) + widen(next_z[2]);
-+      for (int j = 0; j < 4; j++)
-+        skew_error_sign[j] = {cubic[j][25], cubic[j] != '0};
++      cubic_3c = csa(word_cubic[3], not_eight(next_z[0]), not_one(next_z[0]));
++      cubic_3d = csa(cubic_3c[25:0], cubic_3c[51:26], widen(next_z[2]));
++      cubic_row_a[0] = word_cubic[0];
++      cubic_row_b[0] = '0;
++      cubic_row_a[1] = word_cubic[1];
++      cubic_row_b[1] = widen(next_z[0]);
++      cubic_row_a[2] = word_cubic[2];
++      cubic_row_b[2] = widen(next_z[1]);
++      cubic_row_a[3] = cubic_3d[25:0];
++      cubic_row_b[3] = cubic_3d[51:26];
 +      skew_counted[0] = word_skew_counted[0];
 +      skew_counted[1] = word_skew_counted[1] && next_clean[0];
 +      skew_counted[2] = word_skew_counted[2] && &next_clean[1:0];
@@ -110,7 +217,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
        hit_frame <= word_frame;
        if (rst)
          hit_counting <= 1'b0;
-@@ -213,6 +266,8 @@
+@@ -213,6 +366,8 @@
      logic [15:0] skw_hits [8];
      logic [15:0] skw [8];
  
@@ -119,7 +226,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      assign count_now = state == COUNT && hit_counting;
      assign clear_counters = state == WAIT && pending[8*x +: 8] == '0;
  
-@@ -230,12 +285,16 @@
+@@ -230,12 +385,16 @@
            hits[s] <= '0;
            ofs[s] <= '0;
            slp[s] <= '0;
@@ -138,7 +245,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
            skw_hits[s] <= step_count(skw_hits[s], hit_any[s % 4]);
            skw[s] <= step_sum(skw[s], hit_any[s % 4] ? skw_sign[s % 4] : 2'b00);
          end
-@@ -265,6 +324,10 @@
+@@ -265,6 +424,10 @@
        end
      end
  
@@ -149,7 +256,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      // DECISION SEQUENCE
      // One sub-ADC per cycle is compared with all eight, in three stages.
      logic [3:0]         decide_step;
-@@ -355,7 +418,7 @@
+@@ -355,7 +518,7 @@
  
      assign offset_update = table_enable && !hits_short && ones(high_ofs) == 4'd4 && ones(low_ofs) == 4'd4;
      assign slope_update = table_enable && !hits_short && ones(high_slp) == 4'd4 && ones(low_slp) == 4'd4;
