@@ -743,9 +743,11 @@ unchanged.
   entering it in some scenes, and A's settled at 60 to 85% of its value (design review ECO-8). The
   skew fields get their own error, derivative gate and group of four windows (Error and exclusion,
   Windows and counts). In ``lms_est`` the terms of the cubic residual that come from the word and
-  the word before are summed on the way in and registered, and the next word's terms are added in
-  the error stage, so the sign is ready in the same cycle as the two-point one and the counts keep
-  their timing. ``skew_corr`` sends the gate in place of ``d != 0``.
+  the word before are summed on the way in, in carry-save rows and a prefix adder, and registered.
+  The next word's terms are added in the error stage, whose sign comes from a prefix adder that
+  keeps only the top bit and whose zero test compares ``a ^ b`` with ``(a | b) << 1``, so no carry
+  chain is needed. The sign is then ready in the same cycle as the two-point one and the counts
+  keep their timing. ``skew_corr`` sends the gate in place of ``d != 0``.
 
 We keep the patched RTL and bench as patches in ``eco/``, applied by make to a copy under
 ``build/eco1/``. The netlist change is found by synthesizing the patched copy with the release's
