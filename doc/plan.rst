@@ -757,8 +757,11 @@ gets the patched cone, copied down to nets that the routed netlist already carri
 values, and the patched routed netlist is simulated again against the patched one. A net that a
 new register feeds is copied gate by gate and never matched by its values, because random patterns
 cannot tell ``es != 0`` of the cubic residual from ``e != 0`` of the release, and the first patch of
-run 030 left the registers of sample 0's residual out. Equal values are no proof, and sign-off's
-equivalence check then proves the result. Gates left without loads are removed. The 278 new flops
+run 030 left the registers of sample 0's residual out. A register that only the patched netlist
+has is paired with a released-only register of the same next state, also in another module:
+synthesis of the patched RTL kept fusion's copy of a delayed B sample where the release had kept
+the estimator's, and taken as new it pulled fusion's paths into the patch. Equal values are no
+proof, and sign-off's equivalence check then proves the result. Gates left without loads are removed. The 257 new flops
 are plain DFFHQN cells and stay off the scan chains: four ``sync_bit`` flops, the port's flush and
 drain flops, the 33 flops of ``round_source`` and the skew statistic's partial sums and flags. They
 are listed in ``eco/eco1/off_scan.txt``.

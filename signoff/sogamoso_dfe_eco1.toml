@@ -16,26 +16,26 @@ from = ["u_reg_port.flush_level", "u_reg_port.u_sync_flush.q"]
 reason = "register port flush, raised by the cfg_clk reset into core_clk and answered back into cfg_clk, each level through its own sync_bit"
 
 # ECO GOALS
-# From the netlist patch before the database run: 11,690 new cells and 5,035 removed, 278 of the
+# From the netlist patch before the database run: 8,615 new cells and 2,189 removed, 257 of the
 # new cells flops. The skew statistic takes most of them: the cubic residual's carry-save rows and
 # prefix adders for the eight samples of a cycle, the registers of its partial sums, and the skew
 # counters' next state for the group of four windows. The register port's flush and the rounding
-# term take about 1,100 new cells, as in the first build of the ECO. About 590 released nets that
-# get four new loads or more drive them through a buffer of their own, and repair may add up to
-# 675 buffers, against 80 to 150 for the first build's 1,127 new cells. The 19,943 nets that the
-# patch touches and their neighbours that lose wires for pin access (3.8 nets for each touched net
-# in run 028) are rerouted.
+# term take about 1,100 new cells, as in the first build of the ECO. Released nets that get four
+# new loads or more drive them through a buffer of their own (606 in the first try of run 030), and
+# repair may add up to 675 buffers, against 80 to 150 for the first build's 1,127 new cells. The
+# 13,639 nets that the patch touches and their neighbours that lose wires for pin access (3.8 nets
+# for each touched net in run 028) are rerouted.
 [[goal]]
 figure = "cells_added"
-max = 13000
+max = 10000
 
 [[goal]]
 figure = "cells_removed"
-max = 5100
+max = 2200
 
 [[goal]]
 figure = "nets_rerouted"
-max = 80000
+max = 55000
 
 # HAND-OFF VIEWS
 [[rebuilt]]

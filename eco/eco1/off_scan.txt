@@ -1,22 +1,3 @@
-u_fusion.held_zb\[21\]$_DFF_P_
-u_fusion.held_zb\[22\]$_DFF_P_
-u_fusion.held_zb\[23\]$_DFF_P_
-u_fusion.held_zb\[24\]$_DFF_P_
-u_fusion.held_zb\[25\]$_DFF_P_
-u_fusion.held_zb\[26\]$_DFF_P_
-u_fusion.held_zb\[27\]$_DFF_P_
-u_fusion.held_zb\[28\]$_DFF_P_
-u_fusion.held_zb\[29\]$_DFF_P_
-u_fusion.held_zb\[30\]$_DFF_P_
-u_fusion.held_zb\[31\]$_DFF_P_
-u_fusion.held_zb\[32\]$_DFF_P_
-u_fusion.held_zb\[33\]$_DFF_P_
-u_fusion.held_zb\[34\]$_DFF_P_
-u_fusion.held_zb\[35\]$_DFF_P_
-u_fusion.held_zb\[36\]$_DFF_P_
-u_fusion.held_zb\[37\]$_DFF_P_
-u_fusion.held_zb\[38\]$_DFF_P_
-u_fusion.held_zb\[39\]$_DFF_P_
 u_lms.g_conv\[0\].word_clean\[1\]$_DFF_P_
 u_lms.g_conv\[0\].word_clean\[2\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[0\]$_DFF_P_
@@ -97,7 +78,6 @@ u_lms.g_conv\[0\].word_cubic\[2\]\[6\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[7\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[8\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[9\]$_DFF_P_
-u_lms.g_conv\[0\].word_cubic\[3\]\[0\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[10\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[11\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[12\]$_DFF_P_
@@ -207,7 +187,6 @@ u_lms.g_conv\[1\].word_cubic\[2\]\[6\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[7\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[8\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[9\]$_DFF_P_
-u_lms.g_conv\[1\].word_cubic\[3\]\[0\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[10\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[11\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[12\]$_DFF_P_

@@ -625,6 +625,21 @@ def main():
         if len(partners) == 1 and len(mine) == 1:
             patched.alias[name] = partners[0]
             print(f"eco_netlist: register {name} stands for {partners[0]}")
+    # Two equal registers in different modules (a delayed sample that the estimator and fusion
+    # both hold) can also swap which one synthesis keeps. A register that only the patched
+    # netlist has is then paired with the only released-only register of the same next state.
+    released_by_next = defaultdict(list)
+    for other in sorted(only_released - set(patched.alias.values())):
+        pin = released.netlist.instances[other][1].get("D")
+        if pin is not None:
+            released_by_next[released.lookup(pin)].append(other)
+    for name in sorted(only_patched - set(patched.alias)):
+        pin = patched.netlist.instances[name][1].get("D")
+        partners = released_by_next.get(patched.lookup(pin), []) if pin is not None else []
+        if len(partners) == 1:
+            patched.alias[name] = partners[0]
+            print(f"eco_netlist: register {name} stands for {partners[0]}, which has its next state")
+    patched.names = {}
     for name, other in patched.alias.items():
         mine = patched.netlist.instances[name][1].get("D")
         theirs = released.netlist.instances[other][1].get("D")
