@@ -770,9 +770,9 @@ In the database, no existing cell moves. New cells are placed at the centre of t
 connect and legalized alone. A new gate leaves out of that centre the nets driven by new flops and
 nets of more than ten pins, because a rounding bit feeds a lane of A and a lane of B far apart and
 would pull the gates of a tree away from it. A new flop then takes the clock leaf of the nearest
-flip-flop that shares its clock in the patched netlist. A released net that the patch gives eight
-new loads or more drives them through a buffer of its own, because repair cannot buffer a net in
-front of a held released cell. A routed net is reused by the patch only
+flip-flop that shares its clock in the patched netlist. Repair may put a buffer in front of a
+released load of a touched net, and such a load keeps its master. A routed net is reused by the
+patch only
 where it is no deeper than its counterpart in the patched synthesis. Setup and hold are repaired on the nets that the ECO touched, the
 touched nets are routed again by incremental global and detailed routing, and fill is put back.
 Setup repair first sizes the new cells. Where it still fails, the released gates in front of the

@@ -20,9 +20,8 @@ reason = "register port flush, raised by the cfg_clk reset into core_clk and ans
 # new cells flops. The skew statistic takes most of them: the cubic residual's carry-save rows and
 # prefix adders for the eight samples of a cycle, the registers of its partial sums, and the skew
 # counters' next state for the group of four windows. The register port's flush and the rounding
-# term take about 1,100 new cells, as in the first build of the ECO. Released nets that get four
-# new loads or more drive them through a buffer of their own (606 in the first try of run 030), and
-# repair may add up to 675 buffers, against 80 to 150 for the first build's 1,127 new cells. The
+# term take about 1,100 new cells, as in the first build of the ECO. Repair may add up to 675
+# buffers, against 80 to 150 for the first build's 1,127 new cells. The
 # 13,639 nets that the patch touches and their neighbours that lose wires for pin access (3.8 nets
 # for each touched net in run 028) are rerouted.
 [[goal]]

@@ -167,69 +167,6 @@ dict for {name peers} $eco_clock_peers {
 }
 set eco_nets [lsort -unique $eco_nets]
 
-# NEW LOADS ON RELEASED NETS
-# Repair cannot buffer a net in front of a held released cell (RSZ-3006 in run 030), so a released
-# signal net that the patch gives four new loads or more drives them through a buffer of its own,
-# placed at their centre. Repair then works on the buffer's net. A net that repair still stops on
-# gets the same buffer, and repair runs again.
-set ::new_names [dict create]
-foreach name $eco_cells {
-    dict set ::new_names $name 1
-}
-set ::isolated 0
-proc isolate_new_loads {net min_loads} {
-    set block [ord::get_db_block]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clknet_* [$net getName]]} {
-        return ""
-    }
-    set new_loads {}
-    foreach iterm [$net getITerms] {
-        if {![dict exists $::new_names [[$iterm getInst] getName]]} {
-            continue
-        }
-        if {[$iterm isOutputSignal]} {
-            return ""
-        }
-        if {[$iterm isInputSignal]} {
-            lappend new_loads $iterm
-        }
-    }
-    if {[llength $new_loads] < $min_loads} {
-        return ""
-    }
-    set xs 0
-    set ys 0
-    foreach iterm $new_loads {
-        lassign [[$iterm getInst] getLocation] x y
-        set xs [expr {$xs + $x}]
-        set ys [expr {$ys + $y}]
-    }
-    incr ::isolated
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-    set buffer [odb::dbInst_create $block $master "eco1_isolation_$::isolated"]
-    set buffered [odb::dbNet_create $block "eco1_isolation_net_$::isolated"]
-    $buffer setLocation [expr {$xs / [llength $new_loads]}] [expr {$ys / [llength $new_loads]}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    foreach iterm $new_loads {
-        $iterm disconnect
-        $iterm connect $buffered
-    }
-    dict set ::new_names [$buffer getName] 1
-    return $buffer
-}
-foreach name $eco_nets {
-    set buffer [isolate_new_loads [$block findNet $name] 4]
-    if {$buffer ne ""} {
-        lappend eco_cells [$buffer getName]
-        lappend new_insts $buffer
-        lappend eco_nets [[[$buffer findITerm Y] getNet] getName]
-    }
-}
-global_connect
-utl::info FLW 966 "ECO: $::isolated released nets drive their new loads through a buffer."
-
 # REPAIR OF WHAT THE ECO TOUCHED
 # Released cells are held by dont_touch, so that repair leaves the released logic as it is. The
 # flags are set on the database objects by name, because get_cells reads the escaped brackets of
@@ -250,7 +187,8 @@ foreach inst [$block getInsts] {
 }
 # Repair may put a buffer in front of a released cell on a touched net (RSZ-3006 in run 030 when
 # it could not). Such a load is freed for repair_design when it drives no touched net, and every
-# net that the ECO did not touch is held, so that repair resizes no freed cell.
+# net that the ECO did not touch is held. A freed cell that repair resized anyway gets its own
+# master back, because a wider cell would overlap its held neighbours (DPL-0033 in run 030).
 set touched_names [dict create]
 foreach name $eco_nets {
     dict set touched_names $name 1
@@ -282,15 +220,22 @@ foreach name $eco_nets {
         }
         if {!$drives_touched} {
             $inst setDoNotTouch 0
-            lappend freed_loads $inst
+            lappend freed_loads [list $inst [$inst getMaster]]
         }
     }
 }
 utl::info FLW 969 "ECO: [llength $freed_loads] released loads of touched nets are free for repair_design."
 repair_design_helper
-foreach inst $freed_loads {
+set restored 0
+foreach freed $freed_loads {
+    lassign $freed inst master
+    if {[$inst getMaster] ne $master} {
+        $inst swapMaster $master
+        incr restored
+    }
     $inst setDoNotTouch 1
 }
+utl::info FLW 966 "ECO: $restored freed released cells resized by repair_design get their own master back."
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
