@@ -186,9 +186,9 @@ foreach inst [$block getInsts] {
     dict set names_before [$inst getName] 1
 }
 # Repair may put a buffer in front of a released cell on a touched net (RSZ-3006 in run 030 when
-# it could not). Such a load is freed for repair_design when it drives no touched net, and every
-# net that the ECO did not touch is held. A freed cell that repair resized anyway gets its own
-# master back, because a wider cell would overlap its held neighbours (DPL-0033 in run 030).
+# it could not), so those loads are freed for repair_design, and every net that the ECO did not
+# touch is held. A freed cell that repair resized gets its own master back, because a wider cell
+# would overlap its held neighbours (DPL-0033 in run 030).
 set touched_names [dict create]
 foreach name $eco_nets {
     dict set touched_names $name 1
@@ -208,17 +208,7 @@ foreach name $eco_nets {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![$inst isDoNotTouch]} {
-            continue
-        }
-        set drives_touched 0
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
-                && [dict exists $touched_names [[$output getNet] getName]]} {
-                set drives_touched 1
-            }
-        }
-        if {!$drives_touched} {
+        if {[$iterm isInputSignal] && [$inst isDoNotTouch]} {
             $inst setDoNotTouch 0
             lappend freed_loads [list $inst [$inst getMaster]]
         }
