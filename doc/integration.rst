@@ -721,6 +721,10 @@ changes no pin, the outline or the clock tree's cells, so the LEF equals release
 its first line. The Liberty views differ from release 1.0's by small amounts on most pins, because
 the rerouted nets change the extracted parasitics.
 
+These views are of the ECO's first build, without the skew statistic. The revised ECO of
+``eco/eco1`` has no database yet, so its views are still to be written, and ``VIEWS_RUN_eco1``
+will then name the run that makes them.
+
 The hand-off SDCs source the sign-off tool's script for ``at_mean_arrival`` and so read only where
 that tool is installed. ``make -f flow/Makefile FLOW_VARIANT=eco1 handoff-sdc`` writes one SDC for
 each mode and corner into ``build/handoff/eco1/sdc`` with the reference register of each clock

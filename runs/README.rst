@@ -307,6 +307,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,698
      - 029-release-1.1-rebuild.rst
+   * - 030
+     - 4287cf7, then this revision's commits
+     - release rebuilt on a new machine, SIGNOFF PASS with the lock; the revised ECO 1 (skew statistic) placed on it in seven tries, best setup after repair -0.0535 at the residual's registers, not routed
+     - +0.0016
+     - 0.0
+     - +0.0047
+     - 0
+     - 0
+     - 10,645
+     - 030-eco1-skew-statistic.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

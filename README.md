@@ -22,12 +22,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.0 | frozen RTL of a11abf6, database and views of 33f0110 | d441af0 | 023 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `make bench` fails its two listed runs | no |
 | 1.1, first build | release 1.0 with the register-port flush of ECO 1 | 8779af1 | 024 | `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench` | no, replaced |
 | 1.1, second build | release 1.0 with ECO 1 (eco/eco1): the register-port flush and the skew correction's rounding term | c8b6f61 | 027 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 25 passed; failed: routing, drc, lvs, goals` | no, replaced |
-| 1.1 | the same ECO, with its wire patches kept | this commit; database of ca805a1 | 027 for the release, 028 for the ECO | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 29 passed`; `make eco-bench` fails its listed skew runs | no |
+| 1.1 | the same ECO, with its wire patches kept | 4287cf7; database of ca805a1 | 027 for the release, 028 for the ECO | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 29 passed`; `make eco-bench` fails its listed skew runs | no |
+| 1.1, revised ECO | ECO 1 with the skew statistic of the design review's ECO-15 to ECO-17 (eco/eco1 of this commit) | this commit | 030 | `SIGNOFF PASS sogamoso_dfe: 29 passed`; the ECO's bench passes all 22 runs, and the ECO has no routed database yet | no |
 
 A clone carries no tags, so the releases are named here by commit. The block is signed off only
-when the ECO configuration gives SIGNOFF PASS and every own check passes on it. Release 1.1 is not
-signed off. Both configurations pass sign-off, but the ECO's own bench fails the skew runs of both
-converters at some seeds. These stand in signoff/pending with the other open items below.
+when the ECO configuration gives SIGNOFF PASS and every own check passes on it, and it is not
+signed off. Release 1.1 as built in run 028 passes sign-off in both configurations, but its own
+bench failed the skew runs of both converters at some seeds. ECO 1 has since been revised: the
+skew fields take a cubic residual error, a derivative gate and a decision on four windows
+(doc/plan.rst, Background estimation), and the ECO's bench now passes every run, the six skew runs
+among them. The revised ECO has no routed database yet, because its placement on the release
+misses setup (run 030), so the eco/ patches of this commit are not those of run 028's database.
 
 Run 027 is `make signoff` on a fresh clone of 33cafbc on a new machine, with nothing copied in.
 It rebuilt the release database from RTL to GDS, exactly as run 023, and made the ECO on it. The
@@ -40,7 +45,10 @@ gave the release SIGNOFF PASS. Its ECO sign-off still read the four ECO pending 
 showed to be stale, and failed only on them. The records are
 [runs/027-release-1.1.rst](runs/027-release-1.1.rst) and
 [runs/028-eco1-patches-kept.rst](runs/028-eco1-patches-kept.rst) and
-[runs/029-release-1.1-rebuild.rst](runs/029-release-1.1-rebuild.rst). The views of release 1.0 are in
+[runs/029-release-1.1-rebuild.rst](runs/029-release-1.1-rebuild.rst). Run 030 rebuilt the release
+from an empty build folder on a new machine, equal to runs 023, 027 and 029 (`SIGNOFF PASS
+sogamoso_dfe: 29 passed`, lock included), and tried the revised ECO on it
+([runs/030-eco1-skew-statistic.rst](runs/030-eco1-skew-statistic.rst)). The views of release 1.0 are in
 [views/](views/) and those of release 1.1 in [views/eco1/](views/eco1/).
 
 ## RTL freeze
@@ -52,10 +60,11 @@ Later RTL changes go in as ECOs, and ECO 1 is the only one.
 
 ## Targets
 
-Figures are those of release 1.1, the ECO 1 database of run 028 (`signoff` 1.6d, `-j 6
---record`, runs/signoff.csv), with release 1.0's from run 027 where they differ. The own checks
-of release 1.1 ran on run 028's ECO database. The RTL is
-that of a11abf6 with eco/eco1/rtl.patch.
+Figures are those of release 1.1 as built in run 028, the ECO 1 database of commit 4287cf7's
+patches (`signoff` 1.6d, `-j 6 --record`, runs/signoff.csv), with release 1.0's from run 027 where
+they differ. Run 030 gave release 1.0 the same figures. The own checks of release 1.1 ran on run
+028's ECO database, whose RTL is that of a11abf6 with eco/eco1/rtl.patch of 4287cf7. The function
+row also gives the revised ECO's RTL of this commit, which has no database yet.
 
 | target | limit | release 1.1 (ECO 1) | release 1.0 | from |
 |---|---|---|---|---|
@@ -80,7 +89,7 @@ that of a11abf6 with eco/eco1/rtl.patch.
 | scan chains | 16 chains, one domain each | 16 chains, all 8,360 scan flops, traced and shifted on the final netlist; 39 new flops off the chains (eco/eco1/off_scan.txt) | 16 chains, 8,360 flops | `tests/scan_shift`, `scripts/check_floorplan.py` |
 | cells | about 50,000 planned | 79,728 placed; the patched RTL synthesizes to 81,439, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size |
 | register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
-| function on live returns | every coefficient tracked | B's skew coefficient within tolerance at seed 1, not at seeds 2 and 3; A's not (listed) | B's and A's miss (listed) | `make eco-bench`, `test=skew_live` |
+| function on live returns | every coefficient tracked | run 028's build: B within tolerance at seed 1 only, A not. Revised ECO RTL (this commit): `test=skew_live` passes for B and A at seeds 1 to 3; over seeds 1 to 40, B passes 40 and A 33 | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
 | bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | `signoff` mutants |
 | bench coverage | 90% of lines and branches | 98.8%, 94.8% | 98.8%, 94.6% | `signoff` coverage |
 | gate-level bench | every run passes | 24 of 24 | same | `signoff` gatesim |
@@ -98,11 +107,12 @@ These stand in signoff/pending. For the release 1.0 configuration, whose RTL sta
 
 For the ECO 1 configuration:
 
-- `eco1_bench_skew_live`: B's skew loop with the rounding term passes `test=skew_live` at seed 1
-  (sign-off's bench), and at seeds 2 and 3 of `make eco-bench` it dips to 472 and 432 against the
-  band's lower edge of 478.
-- `eco1_bench_skew_live_a`: A's skew loop settles at 60 to 85% of its expected 478 and leaves the
-  band (lowest 232, 144 and 144 at seeds 1 to 3).
+- `eco1_database`: the revised ECO's RTL has no routed database. Placed on the release's database
+  in run 030, the registers of the cubic residual's partial sums miss setup at SS by 53 ps after
+  repair and Vt swaps (160 ps in the last try), because their adders take the next word straight
+  from the lanes' `skew_corr` registers. The next step is to sum the residual from the estimator's
+  own word registers, one cycle later, so that its paths stay local. Run 028's `SIGNOFF PASS
+  sogamoso_dfe_eco1` is of the ECO's first build, without the skew statistic.
 
 Known differences from the specification's figures:
 
@@ -126,8 +136,8 @@ Other open items:
   (design review ECO-13). The project's bench does not test the bound. A scratch bench of the
   port's logic ran 1,062,560 cases around it, and the `register_port` test drives one pulse
   below it, at a timing where the port still keeps its rule.
-- The 33 flops of the rounding generator and the six new flops of the register port are off the
-  scan chains (eco/eco1/off_scan.txt).
+- The ECO's new flops are off the scan chains: 39 in run 028's build (the rounding generator and
+  the register port), 257 with the skew statistic (eco/eco1/off_scan.txt).
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
@@ -135,6 +145,17 @@ Other open items:
   and the ECO's own checks running beside it. CI's placement leaves out `repair_design`, which took 10 minutes.
 
 ## Known weaknesses
+
+- With the revised ECO's skew statistic, A's coefficient for a lag of 0.05 sample steps once under
+  its band after entering it at 7 of 40 seeds of `test=skew_live` (seeds 1 to 3 pass), and B's at
+  none of 40 (`scripts/skew_live_seeds.sh`, this commit). The reference model gives 31 and 38 of 40
+  scenes (`model/skew_edge_study.py`).
+- The cubic residual responds weakly to skew spread smoothly over neighbouring sub-ADCs: with the
+  scratch model and decisions on pairs of windows, a once-round pattern tracked in 10 of 20
+  scenes (design review ECO-17). The tracking figures hold for a lone late sub-ADC.
+- The bench's ramp steps check the residual's signs, the gate and the step cadence, not its exact
+  arithmetic, and there is no unit bench of `lms_est`. With a decision every four windows, the
+  estimator run's known skew reaches 304 to 336 of its settling value near 478 in its 12 us.
 
 - The zero-sum rule has no dead band, so on a perfect converter the table entries wander by
   about 0.5 code rms (model, 21 sweeps), and slopes by about 4 LSB.
