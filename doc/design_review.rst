@@ -252,7 +252,7 @@ quiet scene gives no decision.
    * - ECO-15
      - With a decision every window, B sub-ADC 5 lagging 0.1 sample meets the tracking rule in 14 of 20 scenes. The misses enter the band at 480 near window 100 and step back to 472 or 464 (lower edge 478). The four-up, four-down steps drag the neighbours along during the climb: at entry in scene 2, sub-ADCs 4 and 6 stand at -304 and -352 where the text assumed -69, and the late count leads the others' mean by 0.92 of its spread, not 1.7.
      - high
-     - the skew field is decided on a group of four windows. The scratch runs gave B 20 of 20 and A lagging 0.05 sample 16 of 20 with groups of four, and 19 and 13 of 20 with pairs. The model study gives 38 of 40 and 31 of 40 with groups of four. No rule tried met it in every scene of the model (one step up and one down gave B 20 of 20 but failed ECO-17's pattern in 11 of 20), so the misses that remain are listed
+     - the skew field is decided on a group of four windows. The scratch runs gave B 20 of 20 and A lagging 0.05 sample 16 of 20 with groups of four, and 19 and 13 of 20 with pairs. The model study gives 37 of 40 and 30 of 40 with groups of four. No rule tried met it in every scene of the model (one step up and one down gave B 20 of 20 but failed ECO-17's pattern in 11 of 20), so the misses that remain are listed
      - bench ``skew_live`` for B and A at seeds 1 to 3; model ``test_live_b_skew_tracks_within_band`` (9 of 10 scenes at least)
    * - ECO-16
      - ``skw_hits`` also counted samples under the derivative gate, whose product is 0, so ``MIN_HITS`` asked for no evidence. With one return per window and no skew, B took 89 skew decisions in 1,716 windows, and in 85 of them some sub-ADC had no nonzero product. In window 252 the counts were 1, 1, 0, -1, 1, 0, 0, 1 with every ``skw_hits`` at 64, so three sub-ADCs stepped down on no sample at all, and the coefficients wandered over -80 to +160.

@@ -217,7 +217,7 @@ band's lower edge, the count's lead in one window falls to about 0.9 of its spre
 every window or every second window still stepped back out of the band in some scenes (design
 review ECO-15). A group of four windows doubles the lead against the spread. In the model study
 (``model/skew_edge_study.py``) B's coefficient then meets the tracking rule of Skew correction in
-38 of 40 scenes, entering the band near window 300, and a sub-ADC of A lagging 0.05 sample in 31
+37 of 40 scenes, entering the band near window 300, and a sub-ADC of A lagging 0.05 sample in 30
 of 40. Every miss steps once under the band's lower edge after entering it. These figures hold for
 a lone late sub-ADC. The residual
 responds weakly to skew spread smoothly over neighbouring sub-ADCs (design review ECO-17).
@@ -742,12 +742,14 @@ unchanged.
 * Skew statistic. With the rounding term, B's coefficient still stepped back out of the band after
   entering it in some scenes, and A's settled at 60 to 85% of its value (design review ECO-8). The
   skew fields get their own error, derivative gate and group of four windows (Error and exclusion,
-  Windows and counts). In ``lms_est`` the terms of the cubic residual that come from the word and
-  the word before are summed on the way in, in carry-save rows and a prefix adder, and registered.
-  The next word's terms are added in the error stage, whose sign comes from a prefix adder that
-  keeps only the top bit and whose zero test compares ``a ^ b`` with ``(a | b) << 1``, so no carry
-  chain is needed. The sign is then ready in the same cycle as the two-point one and the counts
-  keep their timing. ``skew_corr`` sends the gate in place of ``d != 0``.
+  Windows and counts). In ``lms_est`` the cubic residual is summed from the estimator's own word
+  registers, so that none of its adders starts at the lanes. The terms of a word and of the word
+  before go through carry-save rows and a prefix adder into a register, and the next word's terms
+  are added in the following cycle. The sign comes from a prefix adder that keeps only the top bit,
+  and the zero test compares ``a ^ b`` with ``(a | b) << 1``, so it needs no carry chain. The skew
+  counts therefore take the same samples one cycle after the table counts, and the decision
+  sequence starts with an idle cycle for the last of them, which moves every posting one cycle
+  later. ``skew_corr`` sends the gate in place of ``d != 0``.
 
 We keep the patched RTL and bench as patches in ``eco/``, applied by make to a copy under
 ``build/eco1/``. The netlist change is found by synthesizing the patched copy with the release's

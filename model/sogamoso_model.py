@@ -356,7 +356,8 @@ def run_converter(stream, settings, state=None, converter=0):
     start = 0
     while True:
         stop = start + window_samples
-        post = stop + count_lag
+        # The decision sequence starts with an idle word for the skew counts, which run a cycle late.
+        post = stop + count_lag + SAMPLES_PER_WORD
         if post > length:
             break
         fill_y(post)

@@ -45,11 +45,17 @@ The two-point error crosses zero near 70% of the expected value, and at the band
 is a tenth of its spread, so a coefficient that had just entered the band stepped out again in
 most scenes. The residual is unbiased and leads by 1.7 spreads at the edge. With a decision every
 window the neighbours' steps still drag the late coefficient back at entry (design review ECO-15),
-and the decision on four windows was kept. On the revised RTL, ``scripts/skew_live_seeds.sh``
-gives::
+and the decision on four windows was kept. On the revised RTL of try 8 below,
+``scripts/skew_live_seeds.sh`` gives::
 
-    converter b: 40 of 40 seeds pass; failing seeds: none
-    converter a: 33 of 40 seeds pass; failing seeds: 11 15 18 23 30 33 37
+    converter b: 39 of 40 seeds pass; failing seeds: 6
+    converter a: 25 of 40 seeds pass; failing seeds: 4 5 7 8 9 13 15 21 22 24 27 33 34 36 39
+    converter b: 37 of 40 seeds pass; failing seeds: 50 73 74                      (seeds 41 to 80)
+    converter a: 26 of 40 seeds pass; failing seeds: 49 55 56 57 58 59 64 65 67 68 71 73 77 79
+
+The RTL of tries 1 to 7, which counts the same samples a cycle earlier, gave 40 and 33 of seeds 1
+to 40 and 36 and 21 of seeds 41 to 80, so the two differ only by chance. Every miss steps once
+out of the band just after entering it.
 
 The ECO's bench passes all 22 runs of tb/runs.txt, the six ``skew_live`` runs among them, where
 run 028's build failed B at seeds 2 and 3 and A at all three.

@@ -11,7 +11,7 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/fusion.sv
 diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
 --- a/rtl/lms_est.sv	2026-12-24 01:21:30.842757882 +0000
-+++ b/rtl/lms_est.sv	2026-12-24 03:33:45.253084669 +0000
++++ b/rtl/lms_est.sv	2026-12-24 04:21:17.218452841 +0000
 @@ -65,6 +65,37 @@
      return total;
    endfunction
@@ -50,22 +50,26 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
    function automatic logic [1:0] sign_product(input logic [1:0] a, input logic [1:0] b);
      return {a[1] ^ b[1], a[0] & b[0]};
    endfunction
-@@ -86,6 +117,9 @@
+@@ -86,6 +117,12 @@
      logic [1:0]         word_fraction [4];
      logic               word_frame;
      logic               clean_last;       // sample 3 of the word before
 +    logic [3:0]         word_clean;
-+    logic [25:0]        word_cubic [4];   // skew error without the next word's samples
++    logic signed [19:0] prev_z [1:3];     // samples 1 to 3 of the word before
++    logic [3:1]         prev_clean;
++    logic [25:0]        word_cubic [4];   // skew error of the word before, without this word's samples
 +    logic [3:0]         word_skew_counted;
++    logic [1:0]         skew_d_sign [4];
  
      always_comb begin
        for (int j = 0; j < 4; j++) begin
-@@ -127,6 +161,86 @@
+@@ -127,6 +164,92 @@
        .sum      (last_sum)
      );
  
-+    // Skew error es = 16 z[n] - 9 (z[n-1] + z[n+1]) + z[n-3] + z[n+3]. The terms of the word and
-+    // of the word before are summed on the way in, and the next word's terms are added later.
++    // Skew error es = 16 z[n] - 9 (z[n-1] + z[n+1]) + z[n-3] + z[n+3], a cycle after the two-point
++    // error, so that its adders start from the estimator's own registers. The terms of the word
++    // and of the word before are summed first, and the next word's terms a cycle later.
 +    // Each negated row is ~x, and its +1 sits in the low bits of the row of sixteen z[n]. Sample
 +    // 3 also carries the +2 of the two rows that the next word adds.
 +    logic [25:0] cubic_in [4];
@@ -86,24 +90,24 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
 +    logic [51:0] cubic_3b;
 +
 +    always_comb begin
-+      cubic_0a = csa(sixteen(next_z[0], 4'd4), not_eight(word_z[3]), not_one(word_z[3]));
-+      cubic_0b = csa(not_eight(next_z[1]), not_one(next_z[1]), widen(word_z[1]));
-+      cubic_0c = csa(cubic_0a[25:0], cubic_0a[51:26], widen(next_z[3]));
++      cubic_0a = csa(sixteen(word_z[0], 4'd4), not_eight(prev_z[3]), not_one(prev_z[3]));
++      cubic_0b = csa(not_eight(word_z[1]), not_one(word_z[1]), widen(prev_z[1]));
++      cubic_0c = csa(cubic_0a[25:0], cubic_0a[51:26], widen(word_z[3]));
 +      cubic_0d = csa(cubic_0c[25:0], cubic_0c[51:26], cubic_0b[25:0]);
 +      cubic_0e = csa(cubic_0d[25:0], cubic_0d[51:26], cubic_0b[51:26]);
 +
-+      cubic_1a = csa(sixteen(next_z[1], 4'd4), not_eight(next_z[0]), not_one(next_z[0]));
-+      cubic_1b = csa(not_eight(next_z[2]), not_one(next_z[2]), widen(word_z[2]));
++      cubic_1a = csa(sixteen(word_z[1], 4'd4), not_eight(word_z[0]), not_one(word_z[0]));
++      cubic_1b = csa(not_eight(word_z[2]), not_one(word_z[2]), widen(prev_z[2]));
 +      cubic_1c = csa(cubic_1a[25:0], cubic_1a[51:26], cubic_1b[25:0]);
 +      cubic_1d = csa(cubic_1c[25:0], cubic_1c[51:26], cubic_1b[51:26]);
 +
-+      cubic_2a = csa(sixteen(next_z[2], 4'd4), not_eight(next_z[1]), not_one(next_z[1]));
-+      cubic_2b = csa(not_eight(next_z[3]), not_one(next_z[3]), widen(word_z[3]));
++      cubic_2a = csa(sixteen(word_z[2], 4'd4), not_eight(word_z[1]), not_one(word_z[1]));
++      cubic_2b = csa(not_eight(word_z[3]), not_one(word_z[3]), widen(prev_z[3]));
 +      cubic_2c = csa(cubic_2a[25:0], cubic_2a[51:26], cubic_2b[25:0]);
 +      cubic_2d = csa(cubic_2c[25:0], cubic_2c[51:26], cubic_2b[51:26]);
 +
-+      cubic_3a = csa(sixteen(next_z[3], 4'd4), not_eight(next_z[2]), not_one(next_z[2]));
-+      cubic_3b = csa(cubic_3a[25:0], cubic_3a[51:26], widen(next_z[0]));
++      cubic_3a = csa(sixteen(word_z[3], 4'd4), not_eight(word_z[2]), not_one(word_z[2]));
++      cubic_3b = csa(cubic_3a[25:0], cubic_3a[51:26], widen(word_z[0]));
 +    end
 +
 +    prefix_adder #(.WIDTH(26)) u_cubic_0 (
@@ -137,17 +141,22 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
 +    always_ff @(posedge clk) begin
 +      for (int j = 0; j < 4; j++)
 +        word_cubic[j] <= cubic_in[j];
-+      word_skew_counted[0] <= &word_clean[3:1] && &next_clean;
-+      word_skew_counted[1] <= &word_clean[3:2] && &next_clean;
-+      word_skew_counted[2] <= word_clean[3] && &next_clean;
-+      word_skew_counted[3] <= &next_clean;
++      word_skew_counted[0] <= &prev_clean[3:1] && &word_clean;
++      word_skew_counted[1] <= &prev_clean[3:2] && &word_clean;
++      word_skew_counted[2] <= prev_clean[3] && &word_clean;
++      word_skew_counted[3] <= &word_clean;
 +      word_clean <= next_clean;
++      prev_clean <= word_clean[3:1];
++      for (int j = 1; j < 4; j++)
++        prev_z[j] <= word_z[j];
++      for (int j = 0; j < 4; j++)
++        skew_d_sign[j] <= word_d_sign[j];
 +    end
 +
      always_ff @(posedge clk) begin
        for (int j = 0; j < 3; j++)
          word_pair[j] <= pair_sum[j];
-@@ -153,6 +267,13 @@
+@@ -153,6 +276,13 @@
      logic [3:0]         error_negative;
      logic [1:0]         error_sign [4];
      logic [3:0]         counted;
@@ -161,7 +170,17 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      logic [3:0]         hit_any;
      logic [3:0]         hit_segment;
      logic [1:0]         ofs_sign [4];
-@@ -171,6 +292,20 @@
+@@ -160,6 +290,9 @@
+     logic [1:0]         skw_sign [4];
+     logic               hit_frame;
+     logic               hit_counting;
++    logic               count_now;
++    logic               skew_frame;         // the skew counts run a cycle after the table counts
++    logic               skew_count_now;
+ 
+     // Only the sign bit of each difference is formed.
+     always_comb begin
+@@ -171,6 +304,20 @@
        subtrahend[3] = {{2{next_z[0][19]}}, next_z[0]};
      end
  
@@ -182,25 +201,25 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      for (genvar j = 0; j < 4; j++) begin : g_error
        prefix_adder #(.WIDTH(22), .SKIP(21)) u_sign (
          .a        (twice_z[j]),
-@@ -188,14 +323,32 @@
+@@ -188,23 +335,43 @@
        counted[3] = word_counted[3] && next_clean[0];
      end
  
 +    always_comb begin
-+      cubic_3c = csa(word_cubic[3], not_eight(next_z[0]), not_one(next_z[0]));
-+      cubic_3d = csa(cubic_3c[25:0], cubic_3c[51:26], widen(next_z[2]));
++      cubic_3c = csa(word_cubic[3], not_eight(word_z[0]), not_one(word_z[0]));
++      cubic_3d = csa(cubic_3c[25:0], cubic_3c[51:26], widen(word_z[2]));
 +      cubic_row_a[0] = word_cubic[0];
 +      cubic_row_b[0] = '0;
 +      cubic_row_a[1] = word_cubic[1];
-+      cubic_row_b[1] = widen(next_z[0]);
++      cubic_row_b[1] = widen(word_z[0]);
 +      cubic_row_a[2] = word_cubic[2];
-+      cubic_row_b[2] = widen(next_z[1]);
++      cubic_row_b[2] = widen(word_z[1]);
 +      cubic_row_a[3] = cubic_3d[25:0];
 +      cubic_row_b[3] = cubic_3d[51:26];
 +      skew_counted[0] = word_skew_counted[0];
-+      skew_counted[1] = word_skew_counted[1] && next_clean[0];
-+      skew_counted[2] = word_skew_counted[2] && &next_clean[1:0];
-+      skew_counted[3] = word_skew_counted[3] && &next_clean[2:0];
++      skew_counted[1] = word_skew_counted[1] && word_clean[0];
++      skew_counted[2] = word_skew_counted[2] && &word_clean[1:0];
++      skew_counted[3] = word_skew_counted[3] && &word_clean[2:0];
 +    end
 +
      always_ff @(posedge clk) begin
@@ -209,15 +228,29 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
          ofs_sign[j] <= error_sign[j];
          slp_sign[j] <= sign_product(error_sign[j], word_fraction[j]);
 -        skw_sign[j] <= sign_product(error_sign[j], word_d_sign[j]);
-+        skw_sign[j] <= sign_product(skew_error_sign[j], word_d_sign[j]);
++        skw_sign[j] <= sign_product(skew_error_sign[j], skew_d_sign[j]);
++        hit_any[j] <= skew_counted[j] && skew_d_sign[j][0];
        end
 -      hit_any <= counted;
-+      for (int j = 0; j < 4; j++)
-+        hit_any[j] <= skew_counted[j] && word_d_sign[j][0];
        hit_frame <= word_frame;
-       if (rst)
+-      if (rst)
++      skew_frame <= hit_frame;
++      if (rst) begin
          hit_counting <= 1'b0;
-@@ -213,6 +366,8 @@
+-      else
++        skew_count_now <= 1'b0;
++      end else begin
+         hit_counting <= state == COUNT;
++        skew_count_now <= count_now;
++      end
+     end
+ 
+     // COUNTERS
+-    logic        count_now;
+     logic        clear_counters;
+     logic        counters_clk;
+     logic [15:0] hits [8];
+@@ -213,12 +380,14 @@
      logic [15:0] skw_hits [8];
      logic [15:0] skw [8];
  
@@ -226,7 +259,14 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      assign count_now = state == COUNT && hit_counting;
      assign clear_counters = state == WAIT && pending[8*x +: 8] == '0;
  
-@@ -230,12 +385,16 @@
+     clock_gate u_gate_counters (
+       .clk         (clk),
+-      .enable      (count_now | clear_counters | rst),
++      .enable      (count_now | skew_count_now | clear_counters | rst),
+       .test_enable (test_enable),
+       .gated_clk   (counters_clk)
+     );
+@@ -230,12 +399,16 @@
            hits[s] <= '0;
            ofs[s] <= '0;
            slp[s] <= '0;
@@ -241,11 +281,11 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
 +        if (rst || (clear_counters && skew_group_end)) begin
 +          skw_hits[s] <= '0;
 +          skw[s] <= '0;
-+        end else if (count_now && hit_frame == (s < 4)) begin
++        end else if (skew_count_now && skew_frame == (s < 4)) begin
            skw_hits[s] <= step_count(skw_hits[s], hit_any[s % 4]);
            skw[s] <= step_sum(skw[s], hit_any[s % 4] ? skw_sign[s % 4] : 2'b00);
          end
-@@ -265,6 +424,10 @@
+@@ -265,6 +438,10 @@
        end
      end
  
@@ -256,7 +296,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      // DECISION SEQUENCE
      // One sub-ADC per cycle is compared with all eight, in three stages.
      logic [3:0]         decide_step;
-@@ -355,7 +518,7 @@
+@@ -355,7 +532,7 @@
  
      assign offset_update = table_enable && !hits_short && ones(high_ofs) == 4'd4 && ones(low_ofs) == 4'd4;
      assign slope_update = table_enable && !hits_short && ones(high_slp) == 4'd4 && ones(low_slp) == 4'd4;
@@ -265,6 +305,16 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
  
      always_ff @(posedge clk) begin
        if (state == HOLD) begin
+@@ -384,7 +561,8 @@
+ 
+         case (state)
+           COUNT: begin
+-            decide_step <= '0;
++            // One idle step first, for the last word's skew counts
++            decide_step <= 4'hF;
+             if (window_end)
+               state <= DECIDE;
+           end
 diff -ruN a/rtl/reg_port.sv b/rtl/reg_port.sv
 --- a/rtl/reg_port.sv	2026-12-24 01:21:30.843452844 +0000
 +++ b/rtl/reg_port.sv	2026-12-24 01:21:30.866177018 +0000
