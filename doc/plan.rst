@@ -764,7 +764,7 @@ has is paired with a released-only register of the same next state, also in anot
 synthesis of the patched RTL kept fusion's copy of a delayed B sample where the release had kept
 the estimator's, and taken as new it pulled fusion's paths into the patch. Equal values are no
 proof, and sign-off's equivalence check then proves the result. Gates left without loads are
-removed. The 257 new flops are plain DFFHQN cells and stay off the scan chains: four ``sync_bit``
+removed. The 407 new flops are plain DFFHQN cells and stay off the scan chains: four ``sync_bit``
 flops, the port's flush and drain flops, the 33 flops of ``round_source`` and the skew statistic's
 partial sums and flags. They are listed in ``eco/eco1/off_scan.txt``.
 

@@ -121,5 +121,6 @@ Not checked
   sogamoso_dfe_eco1`` is of the ECO's first build.
 - The ECO's coverage and mutants on the revised RTL ran outside this record, and gate-level
   simulation needs the database.
-- The release's own checks ran in this clone after its sign-off; they are not part of this
-  record.
+- The release's own checks (``make own-checks``) ran in this clone after its sign-off. Every one
+  passed, with its bad cases failing, except ``make bench``, which fails only its two listed runs
+  (``skew_live`` and ``register_port`` at a 30 ns core clock).

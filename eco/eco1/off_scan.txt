@@ -1,3 +1,77 @@
+u_lms.g_conv\[0\].prev_clean\[1\]$_DFF_P_
+u_lms.g_conv\[0\].prev_clean\[2\]$_DFF_P_
+u_lms.g_conv\[0\].prev_clean\[3\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[20\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[21\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[22\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[23\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[24\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[26\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[27\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[28\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[29\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[30\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[31\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[32\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[33\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[34\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[35\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[36\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[37\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[38\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[39\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[40\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[41\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[42\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[43\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[44\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[45\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[46\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[47\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[48\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[49\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[50\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[51\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[52\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[53\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[54\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[55\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[56\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[57\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[58\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[59\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[60\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[61\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[62\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[63\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[64\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[65\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[66\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[67\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[68\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[69\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[70\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[71\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[72\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[73\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[74\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[75\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[76\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[77\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[78\]$_DFF_P_
+u_lms.g_conv\[0\].prev_z\[0\]\[79\]$_DFF_P_
+u_lms.g_conv\[0\].skew_count_now$_SDFF_PP0_
+u_lms.g_conv\[0\].skew_d_sign\[0\]\[0\]$_DFF_P_
+u_lms.g_conv\[0\].skew_d_sign\[0\]\[1\]$_DFF_P_
+u_lms.g_conv\[0\].skew_d_sign\[1\]\[0\]$_DFF_P_
+u_lms.g_conv\[0\].skew_d_sign\[1\]\[1\]$_DFF_P_
+u_lms.g_conv\[0\].skew_d_sign\[2\]\[0\]$_DFF_P_
+u_lms.g_conv\[0\].skew_d_sign\[2\]\[1\]$_DFF_P_
+u_lms.g_conv\[0\].skew_d_sign\[3\]\[0\]$_DFF_P_
+u_lms.g_conv\[0\].skew_d_sign\[3\]\[1\]$_DFF_P_
+u_lms.g_conv\[0\].skew_frame$_DFF_P_
+u_lms.g_conv\[0\].word_clean\[0\]$_DFF_P_
 u_lms.g_conv\[0\].word_clean\[1\]$_DFF_P_
 u_lms.g_conv\[0\].word_clean\[2\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[0\]$_DFF_P_
@@ -78,6 +152,7 @@ u_lms.g_conv\[0\].word_cubic\[2\]\[6\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[7\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[8\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[9\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[0\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[10\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[11\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[12\]$_DFF_P_
@@ -107,6 +182,80 @@ u_lms.g_conv\[0\].word_skew_counted\[0\]$_DFF_P_
 u_lms.g_conv\[0\].word_skew_counted\[1\]$_DFF_P_
 u_lms.g_conv\[0\].word_skew_counted\[2\]$_DFF_P_
 u_lms.g_conv\[0\].word_skew_counted\[3\]$_DFF_P_
+u_lms.g_conv\[1\].prev_clean\[1\]$_DFF_P_
+u_lms.g_conv\[1\].prev_clean\[2\]$_DFF_P_
+u_lms.g_conv\[1\].prev_clean\[3\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[20\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[21\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[22\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[23\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[24\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[26\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[27\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[28\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[29\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[30\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[31\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[32\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[33\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[34\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[35\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[36\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[37\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[38\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[39\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[40\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[41\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[42\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[43\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[44\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[45\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[46\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[47\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[48\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[49\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[50\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[51\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[52\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[53\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[54\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[55\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[56\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[57\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[58\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[59\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[60\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[61\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[62\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[63\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[64\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[65\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[66\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[67\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[68\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[69\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[70\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[71\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[72\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[73\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[74\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[75\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[76\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[77\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[78\]$_DFF_P_
+u_lms.g_conv\[1\].prev_z\[0\]\[79\]$_DFF_P_
+u_lms.g_conv\[1\].skew_count_now$_SDFF_PP0_
+u_lms.g_conv\[1\].skew_d_sign\[0\]\[0\]$_DFF_P_
+u_lms.g_conv\[1\].skew_d_sign\[0\]\[1\]$_DFF_P_
+u_lms.g_conv\[1\].skew_d_sign\[1\]\[0\]$_DFF_P_
+u_lms.g_conv\[1\].skew_d_sign\[1\]\[1\]$_DFF_P_
+u_lms.g_conv\[1\].skew_d_sign\[2\]\[0\]$_DFF_P_
+u_lms.g_conv\[1\].skew_d_sign\[2\]\[1\]$_DFF_P_
+u_lms.g_conv\[1\].skew_d_sign\[3\]\[0\]$_DFF_P_
+u_lms.g_conv\[1\].skew_d_sign\[3\]\[1\]$_DFF_P_
+u_lms.g_conv\[1\].skew_frame$_DFF_P_
+u_lms.g_conv\[1\].word_clean\[0\]$_DFF_P_
 u_lms.g_conv\[1\].word_clean\[1\]$_DFF_P_
 u_lms.g_conv\[1\].word_clean\[2\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[0\]$_DFF_P_
@@ -187,6 +336,7 @@ u_lms.g_conv\[1\].word_cubic\[2\]\[6\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[7\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[8\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[9\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[0\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[10\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[11\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[12\]$_DFF_P_
