@@ -766,7 +766,8 @@ the estimator's, and taken as new it pulled fusion's paths into the patch. Equal
 proof, and sign-off's equivalence check then proves the result. Gates left without loads are
 removed. The 407 new flops are plain DFFHQN cells and stay off the scan chains: four ``sync_bit``
 flops, the port's flush and drain flops, the 33 flops of ``round_source`` and the skew statistic's
-partial sums and flags. They are listed in ``eco/eco1/off_scan.txt``.
+partial sums, copy of the word before and delayed flags. They are listed in
+``eco/eco1/off_scan.txt``.
 
 In the database, no existing cell moves. New cells are placed at the centre of the pins that they
 connect and legalized alone. A new gate leaves out of that centre the nets driven by new flops and
