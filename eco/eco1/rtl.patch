@@ -11,7 +11,7 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/fusion.sv
 diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
 --- a/rtl/lms_est.sv	2026-12-24 01:21:30.842757882 +0000
-+++ b/rtl/lms_est.sv	2026-12-24 04:21:17.218452841 +0000
++++ b/rtl/lms_est.sv	2026-12-24 04:47:23.643468111 +0000
 @@ -65,6 +65,37 @@
      return total;
    endfunction
@@ -57,22 +57,23 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
 +    logic [3:0]         word_clean;
 +    logic signed [19:0] prev_z [1:3];     // samples 1 to 3 of the word before
 +    logic [3:1]         prev_clean;
-+    logic [25:0]        word_cubic [4];   // skew error of the word before, without this word's samples
++    logic [51:0]        word_cubic [4];   // skew error of the word before in carry-save form, without this word's samples
 +    logic [3:0]         word_skew_counted;
 +    logic [1:0]         skew_d_sign [4];
  
      always_comb begin
        for (int j = 0; j < 4; j++) begin
-@@ -127,6 +164,92 @@
+@@ -127,6 +164,70 @@
        .sum      (last_sum)
      );
  
 +    // Skew error es = 16 z[n] - 9 (z[n-1] + z[n+1]) + z[n-3] + z[n+3], a cycle after the two-point
 +    // error, so that its adders start from the estimator's own registers. The terms of the word
-+    // and of the word before are summed first, and the next word's terms a cycle later.
++    // and of the word before are reduced to two carry-save rows first, and the next word's terms
++    // are added to them a cycle later, ahead of the sign's prefix adder.
 +    // Each negated row is ~x, and its +1 sits in the low bits of the row of sixteen z[n]. Sample
 +    // 3 also carries the +2 of the two rows that the next word adds.
-+    logic [25:0] cubic_in [4];
++    logic [51:0] cubic_in [4];
 +    logic [51:0] cubic_0a;
 +    logic [51:0] cubic_0b;
 +    logic [51:0] cubic_0c;
@@ -108,35 +109,12 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
 +
 +      cubic_3a = csa(sixteen(word_z[3], 4'd4), not_eight(word_z[2]), not_one(word_z[2]));
 +      cubic_3b = csa(cubic_3a[25:0], cubic_3a[51:26], widen(word_z[0]));
++
++      cubic_in[0] = cubic_0e;
++      cubic_in[1] = cubic_1d;
++      cubic_in[2] = cubic_2d;
++      cubic_in[3] = cubic_3b;
 +    end
-+
-+    prefix_adder #(.WIDTH(26)) u_cubic_0 (
-+      .a        (cubic_0e[25:0]),
-+      .b        (cubic_0e[51:26]),
-+      .carry_in (1'b0),
-+      .sum      (cubic_in[0])
-+    );
-+
-+    prefix_adder #(.WIDTH(26)) u_cubic_1 (
-+      .a        (cubic_1d[25:0]),
-+      .b        (cubic_1d[51:26]),
-+      .carry_in (1'b0),
-+      .sum      (cubic_in[1])
-+    );
-+
-+    prefix_adder #(.WIDTH(26)) u_cubic_2 (
-+      .a        (cubic_2d[25:0]),
-+      .b        (cubic_2d[51:26]),
-+      .carry_in (1'b0),
-+      .sum      (cubic_in[2])
-+    );
-+
-+    prefix_adder #(.WIDTH(26)) u_cubic_3 (
-+      .a        (cubic_3b[25:0]),
-+      .b        (cubic_3b[51:26]),
-+      .carry_in (1'b0),
-+      .sum      (cubic_in[3])
-+    );
 +
 +    always_ff @(posedge clk) begin
 +      for (int j = 0; j < 4; j++)
@@ -156,21 +134,24 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      always_ff @(posedge clk) begin
        for (int j = 0; j < 3; j++)
          word_pair[j] <= pair_sum[j];
-@@ -153,6 +276,13 @@
+@@ -153,6 +254,16 @@
      logic [3:0]         error_negative;
      logic [1:0]         error_sign [4];
      logic [3:0]         counted;
 +    logic [25:0]        cubic_row_a [4];
 +    logic [25:0]        cubic_row_b [4];
++    logic [51:0]        cubic_1e;
++    logic [51:0]        cubic_2e;
 +    logic [51:0]        cubic_3c;
 +    logic [51:0]        cubic_3d;
++    logic [51:0]        cubic_3e;
 +    logic [3:0]         cubic_negative;
 +    logic [1:0]         skew_error_sign [4];
 +    logic [3:0]         skew_counted;
      logic [3:0]         hit_any;
      logic [3:0]         hit_segment;
      logic [1:0]         ofs_sign [4];
-@@ -160,6 +290,9 @@
+@@ -160,6 +271,9 @@
      logic [1:0]         skw_sign [4];
      logic               hit_frame;
      logic               hit_counting;
@@ -180,7 +161,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
  
      // Only the sign bit of each difference is formed.
      always_comb begin
-@@ -171,6 +304,20 @@
+@@ -171,6 +285,20 @@
        subtrahend[3] = {{2{next_z[0][19]}}, next_z[0]};
      end
  
@@ -201,21 +182,24 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      for (genvar j = 0; j < 4; j++) begin : g_error
        prefix_adder #(.WIDTH(22), .SKIP(21)) u_sign (
          .a        (twice_z[j]),
-@@ -188,23 +335,43 @@
+@@ -188,23 +316,46 @@
        counted[3] = word_counted[3] && next_clean[0];
      end
  
 +    always_comb begin
-+      cubic_3c = csa(word_cubic[3], not_eight(word_z[0]), not_one(word_z[0]));
-+      cubic_3d = csa(cubic_3c[25:0], cubic_3c[51:26], widen(word_z[2]));
-+      cubic_row_a[0] = word_cubic[0];
-+      cubic_row_b[0] = '0;
-+      cubic_row_a[1] = word_cubic[1];
-+      cubic_row_b[1] = widen(word_z[0]);
-+      cubic_row_a[2] = word_cubic[2];
-+      cubic_row_b[2] = widen(word_z[1]);
-+      cubic_row_a[3] = cubic_3d[25:0];
-+      cubic_row_b[3] = cubic_3d[51:26];
++      cubic_1e = csa(word_cubic[1][25:0], word_cubic[1][51:26], widen(word_z[0]));
++      cubic_2e = csa(word_cubic[2][25:0], word_cubic[2][51:26], widen(word_z[1]));
++      cubic_3c = csa(word_cubic[3][25:0], word_cubic[3][51:26], not_eight(word_z[0]));
++      cubic_3d = csa(cubic_3c[25:0], cubic_3c[51:26], not_one(word_z[0]));
++      cubic_3e = csa(cubic_3d[25:0], cubic_3d[51:26], widen(word_z[2]));
++      cubic_row_a[0] = word_cubic[0][25:0];
++      cubic_row_b[0] = word_cubic[0][51:26];
++      cubic_row_a[1] = cubic_1e[25:0];
++      cubic_row_b[1] = cubic_1e[51:26];
++      cubic_row_a[2] = cubic_2e[25:0];
++      cubic_row_b[2] = cubic_2e[51:26];
++      cubic_row_a[3] = cubic_3e[25:0];
++      cubic_row_b[3] = cubic_3e[51:26];
 +      skew_counted[0] = word_skew_counted[0];
 +      skew_counted[1] = word_skew_counted[1] && word_clean[0];
 +      skew_counted[2] = word_skew_counted[2] && &word_clean[1:0];
@@ -250,7 +234,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      logic        clear_counters;
      logic        counters_clk;
      logic [15:0] hits [8];
-@@ -213,12 +380,14 @@
+@@ -213,12 +364,14 @@
      logic [15:0] skw_hits [8];
      logic [15:0] skw [8];
  
@@ -266,7 +250,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
        .test_enable (test_enable),
        .gated_clk   (counters_clk)
      );
-@@ -230,12 +399,16 @@
+@@ -230,12 +383,16 @@
            hits[s] <= '0;
            ofs[s] <= '0;
            slp[s] <= '0;
@@ -285,7 +269,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
            skw_hits[s] <= step_count(skw_hits[s], hit_any[s % 4]);
            skw[s] <= step_sum(skw[s], hit_any[s % 4] ? skw_sign[s % 4] : 2'b00);
          end
-@@ -265,6 +438,10 @@
+@@ -265,6 +422,10 @@
        end
      end
  
@@ -296,7 +280,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      // DECISION SEQUENCE
      // One sub-ADC per cycle is compared with all eight, in three stages.
      logic [3:0]         decide_step;
-@@ -355,7 +532,7 @@
+@@ -355,7 +516,7 @@
  
      assign offset_update = table_enable && !hits_short && ones(high_ofs) == 4'd4 && ones(low_ofs) == 4'd4;
      assign slope_update = table_enable && !hits_short && ones(high_slp) == 4'd4 && ones(low_slp) == 4'd4;
@@ -305,7 +289,7 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
  
      always_ff @(posedge clk) begin
        if (state == HOLD) begin
-@@ -384,7 +561,8 @@
+@@ -384,7 +545,8 @@
  
          case (state)
            COUNT: begin
