@@ -97,7 +97,15 @@ ECO tries
    * - 7
      - same, 9,616 loads freed, 81 masters restored
      - setup -207 ps after sizing, -160 ps after Vt swaps (60 endpoints, all ``word_cubic``); 1 overlap
-     - none yet (below)
+     - the residual summed from the estimator's own word registers, a cycle later
+   * - 8
+     - 10,174 added, 3,126 removed
+     - setup -322 ps after sizing, -236 ps after Vt swaps (84 endpoints, all ``word_cubic``); 1 overlap. Before repair a word register's sign bit drove 35 loads (290 ps) and a released inverter 24 more (347 ps), then 14 gates
+     - the partial sums registered as two carry-save rows, so that no stage has a full carry chain
+   * - 9
+     - see below
+     - see below
+     - see below
 
 The worst path of try 5 before repair, from the lane's register to a partial sum::
 

@@ -116,7 +116,7 @@ proc legalize_new_cells {new_insts} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
-    check_placement
+    check_placement -verbose
 }
 legalize_new_cells $new_insts
 
