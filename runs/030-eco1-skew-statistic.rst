@@ -4,7 +4,7 @@ Run 030: release rebuilt, and the skew statistic of ECO 1 placed on it
 Run 030 is ``make signoff`` on a clone of 4287cf7 in an empty build folder on a new machine, with
 ``signoff`` 1.6d. The release part ran unchanged. The clone was then moved along the commits of
 ECO 1's revision (the skew fields' cubic residual, derivative gate and four-window decision) for
-seven tries of the ECO on the release's final database. None reached routing.
+nine tries of the ECO on the release's final database. None reached routing.
 
 Release
 -------
@@ -103,9 +103,9 @@ ECO tries
      - setup -322 ps after sizing, -236 ps after Vt swaps (84 endpoints, all ``word_cubic``); 1 overlap. Before repair a word register's sign bit drove 35 loads (290 ps) and a released inverter 24 more (347 ps), then 14 gates
      - the partial sums registered as two carry-save rows, so that no stage has a full carry chain
    * - 9
-     - see below
-     - see below
-     - see below
+     - 10,520 added, 3,109 removed
+     - setup -137 ps after sizing (a released ``slp_sign`` register, whose nets gained the new loads), -24.5 ps after Vt swaps on ``word_cubic`` (5 endpoints, -80 ps in all); ``_146202_`` (AND2x2) overlaps ``_146201_`` (INVx2) after repair, the same in a second run
+     - none yet (below)
 
 The worst path of try 5 before repair, from the lane's register to a partial sum::
 
@@ -115,12 +115,17 @@ The worst path of try 5 before repair, from the lane's register to a partial sum
     u_lms.g_conv[0].word_cubic[1][19]$_DFF_P_/D              0.6 1560.1
     slack (VIOLATED)                                             -391.5
 
-The residual's partial sums take the incoming word straight from the lanes' ``skew_corr``
-registers, as the two-point pair sums do, but with two to four more carry-save levels, and the
-ECO places the new gates at the centre of their pins, between lanes and estimator, with no
-buffering. The next try sums the residual from the estimator's own word registers one cycle
-later, so that every new path starts and ends inside ``lms_est``. The skew counts then take their
-samples one cycle after the table counts, and the decision sequence waits a cycle for them.
+In tries 3 to 7 the residual's partial sums took the incoming word straight from the lanes'
+``skew_corr`` registers, as the two-point pair sums do, but with two to four more carry-save levels
+and a prefix adder, and the ECO places the new gates at the centre of their pins with no buffering.
+Try 8 summed the residual from the estimator's own word registers a cycle later, and try 9 split
+it at a register of two carry-save rows, which took setup after Vt swaps from -160 ps to -24.5 ps.
+What remains is the load that the new adders put on the word registers' sign bits and on the
+released nets of the two-point error, and one pair of cells that overlap after repair. Which step
+made them was not traced, because the apply stops before it writes its database. The next steps
+are to save the database before legalization and find that step, a sign-bit copy for the
+residual's rows that takes load off the released registers, and then routing, after which the
+ECO's own SLVT step takes the paths under 3 ps.
 
 Not checked
 -----------

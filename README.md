@@ -90,8 +90,8 @@ row also gives the revised ECO's RTL of this commit, which has no database yet.
 | cells | about 50,000 planned | 79,728 placed; the patched RTL synthesizes to 81,439, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size |
 | register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
 | function on live returns | every coefficient tracked | run 028's build: B within tolerance at seed 1 only, A not. Revised ECO RTL (this commit): `test=skew_live` passes for B and A at seeds 1 to 3; over seeds 1 to 80, B passes 76 and A 51 | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
-| bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | `signoff` mutants |
-| bench coverage | 90% of lines and branches | 98.8%, 94.8% | 98.8%, 94.6% | `signoff` coverage |
+| bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20; revised RTL 90% and 90% | 29 of 30, 19 of 20 | `signoff` mutants (`--only coverage,mutants` for the revised RTL) |
+| bench coverage | 90% of lines and branches | 98.8%, 94.8%; revised RTL 98.9%, 94.8% | 98.8%, 94.6% | same |
 | gate-level bench | every run passes | 24 of 24 | same | `signoff` gatesim |
 | ECO size | the plan's goals | 1,144 cells added (goal 1,280), 754 removed (760), 10,018 nets rerouted (16,000) | | `signoff` frozen, goals |
 | hand-off views | LEF and Liberty for each mode at SS and FF, committed | written by run 027 under views/eco1/, with hold-only views; 5 of 5 rebuilt equal in run 028 | 5 of 5 rebuilt equal | `signoff` rebuilt |
@@ -107,12 +107,12 @@ These stand in signoff/pending. For the release 1.0 configuration, whose RTL sta
 
 For the ECO 1 configuration:
 
-- `eco1_database`: the revised ECO's RTL has no routed database. Placed on the release's database
-  in run 030, the registers of the cubic residual's partial sums miss setup at SS by 53 ps after
-  repair and Vt swaps (160 ps in the last try), because their adders take the next word straight
-  from the lanes' `skew_corr` registers. The next step is to sum the residual from the estimator's
-  own word registers, one cycle later, so that its paths stay local. Run 028's `SIGNOFF PASS
-  sogamoso_dfe_eco1` is of the ECO's first build, without the skew statistic.
+- `eco1_database`: the revised ECO's RTL has no routed database. In the best of run 030's nine
+  placements on the release's database, the registers of the cubic residual's partial sums miss
+  setup at SS by 24.5 ps at 5 endpoints after repair and Vt swaps, and one repaired cell overlaps
+  a neighbour. The next steps are a legal placement, a sign-bit copy that takes the new adders'
+  load off the released word registers, and routing. Run 028's `SIGNOFF PASS sogamoso_dfe_eco1`
+  is of the ECO's first build, without the skew statistic.
 
 Known differences from the specification's figures:
 
@@ -172,7 +172,10 @@ Other open items:
   about 40 ps from one synthesis to the next.
 - Three of the mutants on the ECO's RTL survive: the pong RAM's clock inverted, a lane's
   `host_stage` left out of reset, and the rounding generator loaded without the core reset.
-  The bench notes give the argument that each is equivalent at the ports.
+  The bench notes give the argument that each is equivalent at the ports. On the revised RTL
+  two more survive and have no better test yet: bit 22 of a carry row in sample 2's sign adder of
+  B stuck at 0, which only residuals near 2^22 reach, and `hit_counting` set instead of cleared by
+  the core reset, which differs only in the first cycle after it.
 - The bench's tied-count and MIN_HITS patterns were placed with the mutants in mind, and MIN_HITS
   is tested at 0 and 1 only.
 - The scan shift simulation runs all clocks in phase. A link between clock domains is caught by
