@@ -54,7 +54,7 @@ sogamoso_dfe: 29 passed`, lock included), and tried the revised ECO on it
 ## RTL freeze
 
 The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. Each run that reached GDS
-(runs 015 and 019 to 029) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
+(runs 015 and 019 to 030) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
 locked outline goal) with the core at (3.456, 2.160) to (212.976, 133.110), 209.520 x 130.950 um.
 Later RTL changes go in as ECOs, and ECO 1 is the only one.
 
