@@ -206,5 +206,6 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 | `make -f flow/Makefile FLOW_VARIANT=eco1 handoff-sdc` | one SDC for each mode and corner with each port budget's reference pin named, so that any STA reads it, and a check that flat timing gives the same port slacks under it as under the project's SDC |
 | `make -f flow/Makefile FLOW_VARIANT=eco1 views-hold`, `views-read-hold` | hold-only Liberty views written from flat timing of the routed netlist, and their comparison with flat timing (within 0.1 ps, or more pessimistic) |
 | `make -f flow/Makefile pdn-trial` | the grid of `flow/scripts/pdn.tcl` rebuilt on the final database and one rail's static drop solved, with the last sign-off run's instance power; for comparing grids, not a sign-off figure |
+| `scripts/skew_live_seeds.sh ROOT FIRST LAST` | `test=skew_live` of the bench built under ROOT (for the ECO, `build/eco1/src` after `make eco-bench`) for both converters over a range of seeds, with the passes counted |
 
 Every run that decided something is recorded in [runs/](runs/README.rst).
