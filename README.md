@@ -141,8 +141,8 @@ Other open items:
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 29 minutes on a clean clone of commit 1724847 with an empty HOME, with `make signoff`
-  and the ECO's own checks running beside it. CI's placement leaves out `repair_design`, which took 10 minutes.
+- CI took 14 minutes on a clean clone of commit d617196 with an empty HOME, with an ECO placement
+  running beside it. CI's placement leaves out `repair_design`, which took 10 minutes.
 
 ## Known weaknesses
 
