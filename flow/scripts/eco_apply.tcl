@@ -268,10 +268,29 @@ if {[llength $failing]} {
 # Hold repair may put its delay cells on any net of a failing path, because a released gate that
 # changed Vt for setup can make a short path through it too fast, and a held driver stops the
 # resizer (RSZ-3009).
+# A released cell that hold repair widened gets its own master back, because the wider cell
+# would overlap its held neighbour (INVx1 to INVx2 in run 030). A Vt change keeps the footprint
+# and stays.
+set eco_names [dict create]
+foreach name $eco_cells {
+    dict set eco_names $name 1
+}
+set released_masters [dict create]
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
+    dict set released_masters [$inst getName] [$inst getMaster]
 }
 repair_timing_helper -hold
+set restored 0
+dict for {name master} $released_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [dict exists $names_before $name] && ![dict exists $eco_names $name]
+        && [[$inst getMaster] getWidth] != [$master getWidth]} {
+        $inst swapMaster $master
+        incr restored
+    }
+}
+utl::info FLW 970 "ECO: $restored released cells widened by hold repair get their own master back."
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
 foreach inst [$block getInsts] {
