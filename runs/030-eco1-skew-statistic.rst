@@ -104,8 +104,8 @@ ECO tries
      - the partial sums registered as two carry-save rows, so that no stage has a full carry chain
    * - 9
      - 10,520 added, 3,109 removed
-     - setup -137 ps after sizing (a released ``slp_sign`` register, whose nets gained the new loads), -24.5 ps after Vt swaps on ``word_cubic`` (5 endpoints, -80 ps in all); ``_146202_`` (AND2x2) overlaps ``_146201_`` (INVx2) after repair, the same in a second run
-     - none yet (below)
+     - setup -137 ps after sizing (a released ``slp_sign`` register, whose nets gained the new loads), -24.5 ps after Vt swaps on ``word_cubic`` (5 endpoints, -80 ps in all); ``_146202_`` (AND2x2) overlaps ``_146201_`` (INVx2) after repair, the same in a second run. A database saved before the legalization showed ``_146201_`` as INVx1 in the release, widened by hold repair, which may touch every cell
+     - a released cell that hold repair widens gets its own master back
 
 The worst path of try 5 before repair, from the lane's register to a partial sum::
 
@@ -121,11 +121,9 @@ and a prefix adder, and the ECO places the new gates at the centre of their pins
 Try 8 summed the residual from the estimator's own word registers a cycle later, and try 9 split
 it at a register of two carry-save rows, which took setup after Vt swaps from -160 ps to -24.5 ps.
 What remains is the load that the new adders put on the word registers' sign bits and on the
-released nets of the two-point error, and one pair of cells that overlap after repair. Which step
-made them was not traced, because the apply stops before it writes its database. The next steps
-are to save the database before legalization and find that step, a sign-bit copy for the
-residual's rows that takes load off the released registers, and then routing, after which the
-ECO's own SLVT step takes the paths under 3 ps.
+released nets of the two-point error. The next steps are a sign-bit copy for the residual's rows
+that takes load off the released registers, and then routing, after which the ECO's own SLVT step
+takes the paths under 3 ps.
 
 Not checked
 -----------

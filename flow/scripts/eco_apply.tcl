@@ -167,6 +167,30 @@ dict for {name peers} $eco_clock_peers {
 }
 set eco_nets [lsort -unique $eco_nets]
 
+# A released cell that a repair step widened would overlap its held neighbour (INVx1 to INVx2 in
+# run 030, from the Vt step). It keeps the new Vt on its own drive strength where the library has
+# that cell, and gets its own master back otherwise.
+proc keep_released_footprints {masters} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set kept 0
+    dict for {name master} $masters {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getWidth] == [$master getWidth]} {
+            continue
+        }
+        set vt [lindex [split [[$inst getMaster] getName] _] end]
+        set same [$db findMaster [join [lreplace [split [$master getName] _] end end $vt] _]]
+        if {$same ne "NULL" && [$same getWidth] == [$master getWidth]} {
+            $inst swapMaster $same
+        } else {
+            $inst swapMaster $master
+        }
+        incr kept
+    }
+    return $kept
+}
+
 # REPAIR OF WHAT THE ECO TOUCHED
 # Released cells are held by dont_touch, so that repair leaves the released logic as it is. The
 # flags are set on the database objects by name, because get_cells reads the escaped brackets of
@@ -262,15 +286,24 @@ if {[llength $failing]} {
         }
     }
     utl::info FLW 968 "ECO: [llength $endpoints] endpoints fail setup, $unlocked released cells in front of them may change Vt."
+    set vt_masters [dict create]
+    set new_names [dict create]
+    foreach name $eco_cells {
+        dict set new_names $name 1
+    }
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch] && [dict exists $names_before [$inst getName]]
+            && ![dict exists $new_names [$inst getName]]} {
+            dict set vt_masters [$inst getName] [$inst getMaster]
+        }
+    }
     repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "vt_swap" -verbose
+    utl::info FLW 971 "ECO: [keep_released_footprints $vt_masters] released cells widened by the Vt step keep their width."
 }
 
 # Hold repair may put its delay cells on any net of a failing path, because a released gate that
 # changed Vt for setup can make a short path through it too fast, and a held driver stops the
 # resizer (RSZ-3009).
-# A released cell that hold repair widened gets its own master back, because the wider cell
-# would overlap its held neighbour (INVx1 to INVx2 in run 030). A Vt change keeps the footprint
-# and stays.
 set eco_names [dict create]
 foreach name $eco_cells {
     dict set eco_names $name 1
@@ -278,19 +311,12 @@ foreach name $eco_cells {
 set released_masters [dict create]
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
-    dict set released_masters [$inst getName] [$inst getMaster]
-}
-repair_timing_helper -hold
-set restored 0
-dict for {name master} $released_masters {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [dict exists $names_before $name] && ![dict exists $eco_names $name]
-        && [[$inst getMaster] getWidth] != [$master getWidth]} {
-        $inst swapMaster $master
-        incr restored
+    if {[dict exists $names_before [$inst getName]] && ![dict exists $eco_names [$inst getName]]} {
+        dict set released_masters [$inst getName] [$inst getMaster]
     }
 }
-utl::info FLW 970 "ECO: $restored released cells widened by hold repair get their own master back."
+repair_timing_helper -hold
+utl::info FLW 970 "ECO: [keep_released_footprints $released_masters] released cells widened by hold repair keep their width."
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
 foreach inst [$block getInsts] {
