@@ -4,7 +4,7 @@ Run 030: release rebuilt, and the skew statistic of ECO 1 placed on it
 Run 030 is ``make signoff`` on a clone of 4287cf7 in an empty build folder on a new machine, with
 ``signoff`` 1.6d. The release part ran unchanged. The clone was then moved along the commits of
 ECO 1's revision (the skew fields' cubic residual, derivative gate and four-window decision) for
-nine tries of the ECO on the release's final database. None reached routing.
+ten tries of the ECO on the release's final database. None reached routing.
 
 Release
 -------
@@ -104,8 +104,12 @@ ECO tries
      - the partial sums registered as two carry-save rows, so that no stage has a full carry chain
    * - 9
      - 10,520 added, 3,109 removed
-     - setup -137 ps after sizing (a released ``slp_sign`` register, whose nets gained the new loads), -24.5 ps after Vt swaps on ``word_cubic`` (5 endpoints, -80 ps in all); ``_146202_`` (AND2x2) overlaps ``_146201_`` (INVx2) after repair, the same in a second run. A database saved before the legalization showed ``_146201_`` as INVx1 in the release, widened by hold repair, which may touch every cell
-     - a released cell that hold repair widens gets its own master back
+     - setup -137 ps after sizing (a released ``slp_sign`` register, whose nets gained the new loads), -24.5 ps after Vt swaps on ``word_cubic`` (5 endpoints, -80 ps in all); ``_146202_`` (AND2x2) overlaps ``_146201_`` (INVx2) after repair, the same in a second run. A database saved before the legalization showed ``_146201_`` as INVx1 in the release. Giving back the master only after hold repair restored none, so the Vt step had widened it
+     - a released cell that the Vt step or hold repair widens keeps the new Vt at its own drive strength, or its own master
+   * - 10
+     - same
+     - the Vt step widened 2 released cells, which kept their width; setup as in try 9. Its legalization had not ended when this record was written
+     - 
 
 The worst path of try 5 before repair, from the lane's register to a partial sum::
 

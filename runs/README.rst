@@ -309,7 +309,7 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 029-release-1.1-rebuild.rst
    * - 030
      - 4287cf7, then this revision's commits
-     - release rebuilt on a new machine, SIGNOFF PASS with the lock; the revised ECO 1 (skew statistic) placed on it in nine tries, best setup after repair and Vt swaps -0.0245 at the residual's registers, not routed
+     - release rebuilt on a new machine, SIGNOFF PASS with the lock; the revised ECO 1 (skew statistic) placed on it in ten tries, best setup after repair and Vt swaps -0.0245 at the residual's registers, not routed
      - +0.0016
      - 0.0
      - +0.0047

@@ -107,12 +107,13 @@ These stand in signoff/pending. For the release 1.0 configuration, whose RTL sta
 
 For the ECO 1 configuration:
 
-- `eco1_database`: the revised ECO's RTL has no routed database. In the best of run 030's nine
+- `eco1_database`: the revised ECO's RTL has no routed database. In the best of run 030's ten
   placements on the release's database, the registers of the cubic residual's partial sums miss
-  setup at SS by 24.5 ps at 5 endpoints after repair and Vt swaps, and one repaired cell overlaps
-  a neighbour. The next steps are a legal placement, a sign-bit copy that takes the new adders'
-  load off the released word registers, and routing. Run 028's `SIGNOFF PASS sogamoso_dfe_eco1`
-  is of the ECO's first build, without the skew statistic.
+  setup at SS by 24.5 ps at 5 endpoints after repair and Vt swaps. A cell that the Vt step widened
+  overlapped its neighbour, and the tenth placement, which keeps such cells' width, had not ended
+  when this was written. The next steps are a sign-bit copy that takes the new adders' load off
+  the released word registers, and routing. Run 028's `SIGNOFF PASS sogamoso_dfe_eco1` is of the
+  ECO's first build, without the skew statistic.
 
 Known differences from the specification's figures:
 
