@@ -73,6 +73,7 @@ eco: eco-source
 	$(FLOW) finish
 	$(ECO_FLOW) $(CURDIR)/$(ECO_RESULTS)/1_2_yosys.v
 	$(ECO_FLOW) eco-netlist
+	$(ECO_FLOW) eco-place
 	$(ECO_FLOW) eco-apply
 	$(ECO_FLOW) eco-route NUM_CORES=12
 	$(ECO_FLOW) eco-vt

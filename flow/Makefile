@@ -275,13 +275,14 @@ pdn-trial:
 
 # FUNCTIONAL ECO
 # Run with FLOW_VARIANT set to the ECO's name. eco_netlist.py compares the release's synthesized
-# netlist with that of the patched RTL and writes the database edits, which eco_apply.tcl makes on
-# the release's final database. The flow's own final report and GDS steps then finish the variant.
+# netlist with that of the patched RTL and writes the database edits, which eco_place.tcl makes on
+# the release's final database and eco_apply.tcl repairs and routes. The flow's own final report
+# and GDS steps then finish the variant.
 ECO_BASE = ../base
 ECO_RELEASE = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ECO_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_*)))
 
-.PHONY: eco-netlist eco-apply eco-route eco-finish eco-image
+.PHONY: eco-netlist eco-place eco-apply eco-route eco-finish eco-image
 eco-netlist: $(RESULTS_DIR)/1_2_yosys.v $(ECO_RELEASE)/1_2_yosys.v $(ECO_RELEASE)/6_final.v
 	mkdir -p $(OBJECTS_DIR) $(REPORTS_DIR)
 	python3 $(FLOW_DIR)/scripts/eco_netlist.py --released $(ECO_RELEASE)/1_2_yosys.v \
@@ -309,11 +310,15 @@ eco-netlist-bad: $(RESULTS_DIR)/1_2_yosys.v
 	fi
 	echo "eco_netlist.py failed both bad cases, as it must"
 
-eco-apply:
+eco-place:
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(REPORTS_DIR)
 	cp $(ECO_RELEASE)/scan_chains.txt $(RESULTS_DIR)/
 	ECO_BASE=$(ECO_BASE) ECO_PATCH=$(OBJECTS_DIR)/eco_patch.tcl \
-	    $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_3_eco.log \
+	    $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_3_eco_place.log \
+	    $(FLOW_DIR)/scripts/eco_place.tcl > /dev/null
+
+eco-apply:
+	ECO_BASE=$(ECO_BASE) $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_3_eco.log \
 	    $(FLOW_DIR)/scripts/eco_apply.tcl > /dev/null
 
 # Each try that stops on a pin without access point (DRT-1231) adds that pin to the list, whose

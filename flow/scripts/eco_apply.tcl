@@ -1,194 +1,30 @@
-# FUNCTIONAL ECO ON THE ROUTED RELEASE
-# Reads the release's final database, applies the netlist patch of eco_netlist.py, places and
-# legalizes only the new cells, repairs only what the patch touched, and routes the changed nets
-# again. The result is written as this variant's 6_1_fill database, which the flow's final report
-# and GDS steps then take as they would their own.
+# REPAIR AND ROUTING OF THE FUNCTIONAL ECO
+# Reads the placed ECO of eco_place.tcl, repairs only what the patch touched, and routes the
+# changed nets again. The result is written as this variant's 6_1_fill database, which the
+# flow's final report and GDS steps then take as they would their own.
 source $::env(SCRIPTS_DIR)/load.tcl
-# ECO_BASE names the release's results folder from this variant's.
-load_design $::env(ECO_BASE)/6_final.odb $::env(ECO_BASE)/6_final.sdc
+load_design 5_3_eco_unrepaired.odb $::env(ECO_BASE)/6_final.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/scripts/eco_procs.tcl
+source $::env(OBJECTS_DIR)/eco_placed.tcl
+set new_insts [lmap name $eco_cells { $block findInst $name }]
 
-remove_fillers
+# The incremental global route sees only changes made after it starts, so every touched net
+# takes one pin off and on again to be routed in the end.
 global_route -start_incremental
-
-# NETLIST PATCH
-source $::env(ECO_PATCH)
-utl::info FLW 960 "ECO: [llength $eco_cells] new cells, [llength $eco_nets] nets touched."
-
-# Nets left without any pin by the removed gates go too.
 foreach name $eco_nets {
     set net [$block findNet $name]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        odb::dbNet_destroy $net
+    set iterm [lindex [$net getITerms] 0]
+    set bterm [lindex [$net getBTerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    } elseif {$bterm ne ""} {
+        $bterm disconnect
+        $bterm connect $net
     }
-}
-set eco_nets [lmap name $eco_nets {
-    if {[$block findNet $name] eq "NULL"} { continue } else { set name }
-}]
-
-# PLACEMENT OF THE NEW CELLS
-# Each new cell goes to the centre of the placed cells that it connects to. Cells that connect
-# only to other new cells take their neighbours' places from the pass before. A new gate leaves
-# the nets of new registers and nets of more than ten pins out of its centre when it has other
-# neighbours: a register of the rounding generator feeds lanes on both halves of the block, and
-# would pull the lane's gates off their tree, whose paths have no slack. Those nets are not
-# critical.
-set new_insts [lmap name $eco_cells { $block findInst $name }]
-set new_registers {}
-foreach inst $new_insts {
-    if {[[$inst getMaster] isSequential]} {
-        dict set new_registers [$inst getName] 1
-    }
-}
-proc spread_net {net new_registers} {
-    if {[llength [$net getITerms]] > 10} {
-        return 1
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [dict exists $new_registers [[$iterm getInst] getName]]} {
-            return 1
-        }
-    }
-    return 0
-}
-for {set pass 0} {$pass < 4} {incr pass} {
-    foreach inst $new_insts {
-        set xs {}
-        set ys {}
-        set register_xs {}
-        set register_ys {}
-        set sequential [dict exists $new_registers [$inst getName]]
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-                continue
-            }
-            set spread [expr {!$sequential && [spread_net $net $new_registers]}]
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst || ![$neighbour isPlaced]} {
-                    continue
-                }
-                lassign [$neighbour getLocation] x y
-                if {$spread || (!$sequential && [dict exists $new_registers [$neighbour getName]])} {
-                    lappend register_xs $x
-                    lappend register_ys $y
-                } else {
-                    lappend xs $x
-                    lappend ys $y
-                }
-            }
-        }
-        if {[llength $xs] == 0} {
-            set xs $register_xs
-            set ys $register_ys
-        }
-        if {[llength $xs] == 0} {
-            continue
-        }
-        set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-        set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-}
-foreach inst $new_insts {
-    if {![$inst isPlaced]} {
-        utl::error FLW 961 "ECO: [$inst getName] has no placed neighbour."
-    }
-}
-global_connect
-
-# Only the new cells move. A routed cell that moves can land where its pins have no access
-# point for the router (DRT-1231 in run 016), so every other cell is held.
-proc legalize_new_cells {new_insts} {
-    set block [ord::get_db_block]
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-            $inst setPlacementStatus FIRM
-            lappend held $inst
-        }
-    }
-    detailed_placement
-    foreach inst $held {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-}
-legalize_new_cells $new_insts
-
-# CLOCKS OF THE NEW REGISTERS
-# The netlist step hangs each new register on the leaf net of a register with a similar name,
-# which can lie across the block. Each one takes the leaf net of its nearest peer instead.
-dict for {name peers} $eco_clock_peers {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    set best ""
-    foreach peer $peers {
-        set other [$block findInst $peer]
-        if {$other eq "NULL"} {
-            continue
-        }
-        lassign [$other getLocation] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $other]
-        }
-    }
-    if {$best eq ""} {
-        utl::error FLW 963 "ECO: no placed peer for the clock of $name."
-    }
-    set peer_clock ""
-    foreach iterm [[lindex $best 1] getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-            set peer_clock $iterm
-        }
-    }
-    set own_clock ""
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-            set own_clock $iterm
-        }
-    }
-    if {$peer_clock eq "" || $own_clock eq "" || [$peer_clock getNet] eq "NULL"} {
-        utl::error FLW 964 "ECO: no clock pin on $name or its peer [[lindex $best 1] getName]."
-    }
-    set net [$peer_clock getNet]
-    if {[$own_clock getNet] ne $net} {
-        $own_clock disconnect
-        $own_clock connect $net
-    }
-    lappend eco_nets [$net getName]
-    utl::info FLW 965 "ECO: $name on [$net getName], the clock of [[lindex $best 1] getName]\
-        [format %.1f [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]] um away."
-}
-set eco_nets [lsort -unique $eco_nets]
-
-# A released cell that a repair step widened would overlap its held neighbour (INVx1 to INVx2 in
-# run 030, from the Vt step). It keeps the new Vt on its own drive strength where the library has
-# that cell, and gets its own master back otherwise.
-proc keep_released_footprints {masters} {
-    set block [ord::get_db_block]
-    set db [ord::get_db]
-    set kept 0
-    dict for {name master} $masters {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] getWidth] == [$master getWidth]} {
-            continue
-        }
-        set vt [lindex [split [[$inst getMaster] getName] _] end]
-        set same [$db findMaster [join [lreplace [split [$master getName] _] end end $vt] _]]
-        if {$same ne "NULL" && [$same getWidth] == [$master getWidth]} {
-            $inst swapMaster $same
-        } else {
-            $inst swapMaster $master
-        }
-        incr kept
-    }
-    return $kept
 }
 
 # REPAIR OF WHAT THE ECO TOUCHED
@@ -197,7 +33,6 @@ proc keep_released_footprints {masters} {
 # a name such as u_round.state\[0\] as a pattern and would leave those cells held. Nets stay free,
 # and setup repair only sizes: moves that rewire a net next to a held cell stop the resizer
 # (ODB-0370, ODB-0373), so buffers come from repair_design alone.
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco_unrepaired.odb
 estimate_parasitics -placement
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
@@ -398,3 +233,4 @@ set handle [open $::env(REPORTS_DIR)/eco_nets.txt w]
 puts $handle [join $eco_nets "\n"]
 close $handle
 orfs_write_db $::env(RESULTS_DIR)/5_3_eco_placed.odb
+

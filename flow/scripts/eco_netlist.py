@@ -785,7 +785,7 @@ def main():
     lines.append("")
     lines.append("# CLOCK PEERS")
     lines.append("# The registers of the release on each new register's clock net in the patched netlist.")
-    lines.append("# eco_apply.tcl moves a new register to the clock net of its nearest peer once it is placed.")
+    lines.append("# eco_place.tcl moves a new register to the clock net of its nearest peer once it is placed.")
     lines.append("set eco_clock_peers [dict create]")
     macros = set()
     for path in args.macro_lef:

@@ -1,5 +1,5 @@
 # DETAILED ROUTING OF THE ECO
-# Routes the database that eco_apply.tcl placed. The router's pin access can find no access point
+# Routes the database that eco_apply.tcl repaired. The router's pin access can find no access point
 # for a pin far from every change (DRT-1231, run 016), and the make step then names that pin in
 # ECO_REROUTE and runs this again: its net loses its wires as well.
 source $::env(SCRIPTS_DIR)/load.tcl
