@@ -764,20 +764,25 @@ has is paired with a released-only register of the same next state, also in anot
 synthesis of the patched RTL kept fusion's copy of a delayed B sample where the release had kept
 the estimator's, and taken as new it pulled fusion's paths into the patch. Equal values are no
 proof, and sign-off's equivalence check then proves the result. Gates left without loads are
-removed. The 407 new flops are plain DFFHQN cells and stay off the scan chains: four ``sync_bit``
+removed. The 599 new flops are plain DFFHQN cells and stay off the scan chains: four ``sync_bit``
 flops, the port's flush and drain flops, the 33 flops of ``round_source`` and the skew statistic's
 partial sums, copy of the word before and delayed flags. They are listed in
 ``eco/eco1/off_scan.txt``.
 
 In the database, no existing cell moves. New cells are placed at the centre of the pins that they
-connect and legalized alone. A new gate leaves out of that centre the nets driven by new flops and
+connect and legalized alone. A released driver that the patch gives two or more new loads reaches
+them through a buffer of its own, so that its released loads keep the delay that they were closed
+with: the estimator's word registers, which fusion shares, otherwise drove 17 pins at a 280 ps
+slew in run 030 and failed setup on released and new paths alike. A new gate leaves out of that centre the nets driven by new flops and
 nets of more than ten pins, because a rounding bit feeds a lane of A and a lane of B far apart and
 would pull the gates of a tree away from it. A new flop then takes the clock leaf of the nearest
 flip-flop that shares its clock in the patched netlist. Repair may put a buffer in front of a
 released load of a touched net, and such a load keeps its master. A routed net is reused by the
-patch only
-where it is no deeper than its counterpart in the patched synthesis. Setup and hold are repaired on the nets that the ECO touched, the
-touched nets are routed again by incremental global and detailed routing, and fill is put back.
+patch only where it is no deeper than its counterpart in the patched synthesis. Setup and hold are
+repaired on the nets that the ECO touched, the touched nets are routed again by incremental global
+and detailed routing, and fill is put back. Placement and repair are separate stages with a
+database between them, and the repair stage marks every touched net for the incremental global
+route, which sees only changes made after it starts.
 Setup repair first sizes the new cells. Where it still fails, the released gates in front of the
 failing endpoints may change their threshold voltage, which keeps their footprint. After routing,
 every path with under 3 ps of setup slack has its data cells swapped to SLVT, which changes no wire.

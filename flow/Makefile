@@ -292,6 +292,12 @@ eco-netlist: $(RESULTS_DIR)/1_2_yosys.v $(ECO_RELEASE)/1_2_yosys.v $(ECO_RELEASE
 	    --frozen $(REPORTS_DIR)/frozen.toml --start build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.odb
 	cmp -s $(REPORTS_DIR)/frozen.toml $(PROJECT_DIR)/signoff/$(DESIGN_NAME)_$(FLOW_VARIANT)_frozen.toml || \
 	    echo "eco-netlist: the [frozen] table differs from signoff/$(DESIGN_NAME)_$(FLOW_VARIANT)_frozen.toml"
+	{ echo "# Written by the eco-netlist step of flow/Makefile from the netlist patch: the new plain flops,"; \
+	  echo "# which stay off the scan chains."; \
+	  sed -n 's/^odb::dbInst_create .*findMaster DFF[^]]*\] {\(.*\)}$$/\1/p' $(OBJECTS_DIR)/eco_patch.tcl | sort; \
+	} > $(REPORTS_DIR)/off_scan.txt
+	cmp -s $(REPORTS_DIR)/off_scan.txt $(PROJECT_DIR)/eco/$(FLOW_VARIANT)/off_scan.txt || \
+	    echo "eco-netlist: the new plain flops differ from eco/$(FLOW_VARIANT)/off_scan.txt"
 
 # The two checks of eco_netlist.py must fail on their bad cases: the patched netlist given as the
 # release's, and a patch that leaves one changed register as it was.

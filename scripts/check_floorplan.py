@@ -426,7 +426,7 @@ def main():
     args = parser.parse_args()
     off_scan = set()
     if args.off_scan:
-        off_scan = {line.strip() for line in open(args.off_scan) if line.strip()}
+        off_scan = {line.strip() for line in open(args.off_scan) if line.strip() and not line.startswith("#")}
 
     db = odb.dbDatabase.create()
     odb.read_db(db, args.odb)

@@ -1,3 +1,5 @@
+# Written by the eco-netlist step of flow/Makefile from the netlist patch: the new plain flops,
+# which stay off the scan chains.
 u_lms.g_conv\[0\].prev_clean\[1\]$_DFF_P_
 u_lms.g_conv\[0\].prev_clean\[2\]$_DFF_P_
 u_lms.g_conv\[0\].prev_clean\[3\]$_DFF_P_
@@ -92,9 +94,33 @@ u_lms.g_conv\[0\].word_cubic\[0\]\[22\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[23\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[24\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[27\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[28\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[29\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[30\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[31\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[32\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[33\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[34\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[35\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[36\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[37\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[38\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[39\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[3\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[40\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[41\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[42\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[43\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[44\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[45\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[46\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[47\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[48\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[49\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[4\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[0\]\[50\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[5\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[6\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[0\]\[7\]$_DFF_P_
@@ -118,9 +144,33 @@ u_lms.g_conv\[0\].word_cubic\[1\]\[22\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[23\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[24\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[27\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[28\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[29\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[30\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[31\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[32\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[33\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[34\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[35\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[36\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[37\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[38\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[39\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[3\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[40\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[41\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[42\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[43\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[44\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[45\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[46\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[47\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[48\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[49\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[4\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[1\]\[50\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[5\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[6\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[1\]\[7\]$_DFF_P_
@@ -144,9 +194,33 @@ u_lms.g_conv\[0\].word_cubic\[2\]\[22\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[23\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[24\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[27\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[28\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[29\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[30\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[31\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[32\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[33\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[34\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[35\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[36\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[37\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[38\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[39\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[3\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[40\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[41\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[42\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[43\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[44\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[45\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[46\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[47\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[48\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[49\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[4\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[2\]\[50\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[5\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[6\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[2\]\[7\]$_DFF_P_
@@ -168,11 +242,35 @@ u_lms.g_conv\[0\].word_cubic\[3\]\[20\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[21\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[22\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[23\]$_DFF_P_
-u_lms.g_conv\[0\].word_cubic\[3\]\[24\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[25\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[26\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[27\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[28\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[29\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[2\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[30\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[31\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[32\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[33\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[34\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[35\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[36\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[37\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[38\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[39\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[3\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[40\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[41\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[42\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[43\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[44\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[45\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[46\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[47\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[48\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[49\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[4\]$_DFF_P_
+u_lms.g_conv\[0\].word_cubic\[3\]\[50\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[5\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[6\]$_DFF_P_
 u_lms.g_conv\[0\].word_cubic\[3\]\[7\]$_DFF_P_
@@ -276,9 +374,33 @@ u_lms.g_conv\[1\].word_cubic\[0\]\[22\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[23\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[24\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[27\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[28\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[29\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[30\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[31\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[32\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[33\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[34\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[35\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[36\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[37\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[38\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[39\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[40\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[41\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[42\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[43\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[44\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[45\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[46\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[47\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[48\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[49\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[4\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[0\]\[50\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[5\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[6\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[0\]\[7\]$_DFF_P_
@@ -302,9 +424,33 @@ u_lms.g_conv\[1\].word_cubic\[1\]\[22\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[23\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[24\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[27\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[28\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[29\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[30\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[31\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[32\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[33\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[34\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[35\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[36\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[37\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[38\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[39\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[40\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[41\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[42\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[43\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[44\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[45\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[46\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[47\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[48\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[49\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[4\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[1\]\[50\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[5\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[6\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[1\]\[7\]$_DFF_P_
@@ -328,9 +474,33 @@ u_lms.g_conv\[1\].word_cubic\[2\]\[22\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[23\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[24\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[27\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[28\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[29\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[30\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[31\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[32\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[33\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[34\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[35\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[36\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[37\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[38\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[39\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[40\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[41\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[42\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[43\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[44\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[45\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[46\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[47\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[48\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[49\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[4\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[2\]\[50\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[5\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[6\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[2\]\[7\]$_DFF_P_
@@ -352,11 +522,35 @@ u_lms.g_conv\[1\].word_cubic\[3\]\[20\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[21\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[22\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[23\]$_DFF_P_
-u_lms.g_conv\[1\].word_cubic\[3\]\[24\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[25\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[26\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[27\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[28\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[29\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[2\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[30\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[31\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[32\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[33\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[34\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[35\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[36\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[37\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[38\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[39\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[3\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[40\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[41\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[42\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[43\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[44\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[45\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[46\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[47\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[48\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[49\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[4\]$_DFF_P_
+u_lms.g_conv\[1\].word_cubic\[3\]\[50\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[5\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[6\]$_DFF_P_
 u_lms.g_conv\[1\].word_cubic\[3\]\[7\]$_DFF_P_

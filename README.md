@@ -138,7 +138,7 @@ Other open items:
   port's logic ran 1,062,560 cases around it, and the `register_port` test drives one pulse
   below it, at a timing where the port still keeps its rule.
 - The ECO's new flops are off the scan chains: 39 in run 028's build (the rounding generator and
-  the register port), 407 with the skew statistic (eco/eco1/off_scan.txt).
+  the register port), 599 with the skew statistic (eco/eco1/off_scan.txt).
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
