@@ -11,21 +11,8 @@ source $::env(FLOW_DIR)/scripts/eco_procs.tcl
 source $::env(OBJECTS_DIR)/eco_placed.tcl
 set new_insts [lmap name $eco_cells { $block findInst $name }]
 
-# The incremental global route sees only changes made after it starts, so every touched net
-# takes one pin off and on again to be routed in the end.
+# Repair's buffers, sizes and moves are routed again at the end of this stage.
 global_route -start_incremental
-foreach name $eco_nets {
-    set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    set bterm [lindex [$net getBTerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    } elseif {$bterm ne ""} {
-        $bterm disconnect
-        $bterm connect $net
-    }
-}
 
 # REPAIR OF WHAT THE ECO TOUCHED
 # Released cells are held by dont_touch, so that repair leaves the released logic as it is. The
@@ -225,6 +212,18 @@ foreach name $eco_nets {
 }
 utl::info FLW 967 "ECO: [llength $eco_nets] nets lose their wires."
 global_route -end_incremental
+
+# Detailed routing can route only a net with wires or guides, and finds out only at its end.
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided [$net getName]
+    }
+}
+if {[llength $unguided]} {
+    utl::error FLW 973 "ECO: [llength $unguided] nets have neither wires nor guides, [lindex $unguided 0] first."
+}
 
 set handle [open $::env(REPORTS_DIR)/eco_cells.txt w]
 puts $handle [join [lmap inst [concat $new_insts $repair_insts] { $inst getName }] "\n"]

@@ -11,6 +11,11 @@ set_propagated_clock [all_clocks]
 
 remove_fillers
 
+# The incremental global route sees only the changes made after it starts, and gives the patch's
+# new nets their guides at the end of this stage. A net that exists when it starts and has no wire
+# gets no guide (8,809 nets of run 031's first routing).
+global_route -start_incremental
+
 # NETLIST PATCH
 source $::env(ECO_PATCH)
 utl::info FLW 960 "ECO: [llength $eco_cells] new cells, [llength $eco_nets] nets touched."
@@ -194,6 +199,7 @@ dict for {name peers} $eco_clock_peers {
         [format %.1f [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]] um away."
 }
 set eco_nets [lsort -unique $eco_nets]
+global_route -end_incremental
 
 # The names of the new cells and of every touched net go to the repair step with the database.
 set handle [open $::env(OBJECTS_DIR)/eco_placed.tcl w]

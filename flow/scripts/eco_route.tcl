@@ -22,6 +22,7 @@ foreach pin_path [split [string trim $::env(ECO_REROUTE)] "\n"] {
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 if {![design_is_routed]} {
     utl::error FLW 965 "ECO: the design has unrouted nets."
 }
