@@ -781,8 +781,9 @@ released load of a touched net, and such a load keeps its master. A routed net i
 patch only where it is no deeper than its counterpart in the patched synthesis. Setup and hold are
 repaired on the nets that the ECO touched, the touched nets are routed again by incremental global
 and detailed routing, and fill is put back. Placement and repair are separate stages with a
-database between them, and the repair stage marks every touched net for the incremental global
-route, which sees only changes made after it starts.
+database between them. Each stage runs its own incremental global route, because that route sees
+only the changes made after it starts, and the repair stage stops on any net that has neither
+wires nor guides.
 Setup repair first sizes the new cells. Where it still fails, the released gates in front of the
 failing endpoints may change their threshold voltage, which keeps their footprint. After routing,
 every path with under 3 ps of setup slack has its data cells swapped to SLVT, which changes no wire.
