@@ -90,8 +90,8 @@ row also gives the revised ECO's RTL of this commit, which has no database yet.
 | cells | about 50,000 planned | 79,728 placed; the patched RTL synthesizes to 81,439, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size |
 | register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
 | function on live returns | every coefficient tracked | run 028's build: B within tolerance at seed 1 only, A not. Revised ECO RTL (this commit): `test=skew_live` passes for B and A at seeds 1 to 3; over seeds 1 to 80, B passes 76 and A 51 | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
-| bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20; revised RTL 90% and 90% | 29 of 30, 19 of 20 | `signoff` mutants (`--only coverage,mutants` for the revised RTL) |
-| bench coverage | 90% of lines and branches | 98.8%, 94.8%; revised RTL 98.9%, 94.8% | 98.8%, 94.6% | same |
+| bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20; revised RTL 28 of 30 and 19 of 20 with the two new checks | 29 of 30, 19 of 20 | `signoff` mutants (`--only coverage,mutants` for the revised RTL) |
+| bench coverage | 90% of lines and branches | 98.8%, 94.8%; revised RTL 98.9%, 94.9% with the two new checks | 98.8%, 94.6% | same |
 | gate-level bench | every run passes | 24 of 24 | same | `signoff` gatesim |
 | ECO size | the plan's goals | 1,144 cells added (goal 1,280), 754 removed (760), 10,018 nets rerouted (16,000) | | `signoff` frozen, goals |
 | hand-off views | LEF and Liberty for each mode at SS and FF, committed | written by run 027 under views/eco1/, with hold-only views; 5 of 5 rebuilt equal in run 028 | 5 of 5 rebuilt equal | `signoff` rebuilt |
@@ -173,10 +173,13 @@ Other open items:
   about 40 ps from one synthesis to the next.
 - Three of the mutants on the ECO's RTL survive: the pong RAM's clock inverted, a lane's
   `host_stage` left out of reset, and the rounding generator loaded without the core reset.
-  The bench notes give the argument that each is equivalent at the ports. On the revised RTL
-  two more survive and have no better test yet: bit 22 of a carry row in sample 2's sign adder of
-  B stuck at 0, which only residuals near 2^22 reach, and `hit_counting` set instead of cleared by
-  the core reset, which differs only in the first cycle after it.
+  The bench notes give the argument that each is equivalent at the ports. Two survivors of the
+  revised RTL now have tests: a skew pass of `test=collisions` with corrected samples of either
+  sign catches bit 22 of a carry row in sample 2's sign adder of B stuck at 0, and a core reset
+  between two core edges at the end of `test=register_port` catches `hit_counting` set instead of
+  cleared by the reset (`signoff --only mutants`: 28 of 30 and 19 of 20 caught). That reset pulse
+  is legal only where two `cfg_clk` periods are at most 2.25 core periods, so the run at the
+  nominal clocks skips the check with a note.
 - The bench's tied-count and MIN_HITS patterns were placed with the mutants in mind, and MIN_HITS
   is tested at 0 and 1 only.
 - The scan shift simulation runs all clocks in phase. A link between clock domains is caught by
