@@ -91,7 +91,7 @@ row also gives the revised ECO's RTL of this commit, which has no database yet.
 | register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
 | function on live returns | every coefficient tracked | run 028's build: B within tolerance at seed 1 only, A not. Revised ECO RTL (this commit): `test=skew_live` passes for B and A at seeds 1 to 3; over seeds 1 to 80, B passes 76 and A 51 | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
 | bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20; revised RTL 28 of 30 and 19 of 20 with the two new checks | 29 of 30, 19 of 20 | `signoff` mutants (`--only coverage,mutants` for the revised RTL) |
-| bench coverage | 90% of lines and branches | 98.8%, 94.8%; revised RTL 98.9%, 94.9% with the two new checks | 98.8%, 94.6% | same |
+| bench coverage | 90% of lines and branches | 98.8%, 94.8%; revised RTL 98.88%, 94.85% with the two new checks | 98.8%, 94.6% | same |
 | gate-level bench | every run passes | 24 of 24 | same | `signoff` gatesim |
 | ECO size | the plan's goals | 1,144 cells added (goal 1,280), 754 removed (760), 10,018 nets rerouted (16,000) | | `signoff` frozen, goals |
 | hand-off views | LEF and Liberty for each mode at SS and FF, committed | written by run 027 under views/eco1/, with hold-only views; 5 of 5 rebuilt equal in run 028 | 5 of 5 rebuilt equal | `signoff` rebuilt |
