@@ -317,6 +317,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 10,645
      - 030-eco1-skew-statistic.rst
+   * - 031
+     - a187e39 to this commit
+     - revised ECO 1 with its new loads split: legal placement, setup met at placement after the Vt step; detailed routing not converged (12,587 violations after six iterations)
+     - -0.0198
+     - -
+     - -
+     - -
+     - 12,587
+     - -
+     - 031-eco1-load-split.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -23,7 +23,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.1, first build | release 1.0 with the register-port flush of ECO 1 | 8779af1 | 024 | `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench` | no, replaced |
 | 1.1, second build | release 1.0 with ECO 1 (eco/eco1): the register-port flush and the skew correction's rounding term | c8b6f61 | 027 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 25 passed; failed: routing, drc, lvs, goals` | no, replaced |
 | 1.1 | the same ECO, with its wire patches kept | 4287cf7; database of ca805a1 | 027 for the release, 028 for the ECO | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 29 passed`; `make eco-bench` fails its listed skew runs | no |
-| 1.1, revised ECO | ECO 1 with the skew statistic of the design review's ECO-15 to ECO-17 (eco/eco1 of this commit) | this commit | 030 | `SIGNOFF PASS sogamoso_dfe: 29 passed`; the ECO's bench passes all 22 runs, and the ECO has no routed database yet | no |
+| 1.1, revised ECO | ECO 1 with the skew statistic of the design review's ECO-15 to ECO-17 (eco/eco1 of this commit) | this commit | 030, 031 | `SIGNOFF PASS sogamoso_dfe: 29 passed`; the ECO's bench passes all 22 runs, and the ECO has no routed database yet | no |
 
 A clone carries no tags, so the releases are named here by commit. The block is signed off only
 when the ECO configuration gives SIGNOFF PASS and every own check passes on it, and it is not
@@ -31,8 +31,8 @@ signed off. Release 1.1 as built in run 028 passes sign-off in both configuratio
 bench failed the skew runs of both converters at some seeds. ECO 1 has since been revised: the
 skew fields take a cubic residual error, a derivative gate and a decision on four windows
 (doc/plan.rst, Background estimation), and the ECO's bench now passes every run, the six skew runs
-among them. The revised ECO has no routed database yet, because its placement on the release
-misses setup (run 030), so the eco/ patches of this commit are not those of run 028's database.
+among them. The revised ECO has no routed database yet: run 031 placed it with setup met, but its detailed
+routing had not converged ([runs/031-eco1-load-split.rst](runs/031-eco1-load-split.rst)), so the eco/ patches of this commit are not those of run 028's database.
 
 Run 027 is `make signoff` on a fresh clone of 33cafbc on a new machine, with nothing copied in.
 It rebuilt the release database from RTL to GDS, exactly as run 023, and made the ECO on it. The
