@@ -149,6 +149,25 @@ foreach inst $new_insts {
         utl::error FLW 961 "ECO: [$inst getName] has no placed neighbour."
     }
 }
+
+# SPREADING
+# Centred on their neighbours, the estimator's new cells piled up over its released logic: run 031
+# had 17 bins of 10 um over 90% full, against 71% at most in the release, and its detailed routing
+# did not converge there. Global placement with every released cell held spreads the new cells from
+# those centres. It counts held area at the target density, so a bin that the release filled to 55%
+# ends near 55% + 0.4 x 45% = 73%.
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]
+        && ![string match "$::env(FLOW_VARIANT)_split_*" [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+}
+global_placement -skip_initial_place -skip_io -density 0.40
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 global_connect
 source $::env(FLOW_DIR)/scripts/eco_procs.tcl
 legalize_new_cells $new_insts
