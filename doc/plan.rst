@@ -775,7 +775,11 @@ them through a buffer of its own, so that its released loads keep the delay that
 with: the estimator's word registers, which fusion shares, otherwise drove 17 pins at a 280 ps
 slew in run 030 and failed setup on released and new paths alike. A new gate leaves out of that centre the nets driven by new flops and
 nets of more than ten pins, because a rounding bit feeds a lane of A and a lane of B far apart and
-would pull the gates of a tree away from it. A new flop then takes the clock leaf of the nearest
+would pull the gates of a tree away from it. From those centres, global placement with every
+released cell held spreads the new cells at a target density of 0.4. The placer counts held area
+at the target density, so a 10 um bin that the release filled to 55% ends near 73%. Left at their
+centres, the estimator's new cells filled 17 such bins over 90% (run 031), against 71% at most in
+the release, and detailed routing did not converge there. A new flop then takes the clock leaf of the nearest
 flip-flop that shares its clock in the patched netlist. Repair may put a buffer in front of a
 released load of a touched net, and such a load keeps its master. A routed net is reused by the
 patch only where it is no deeper than its counterpart in the patched synthesis. Setup and hold are
