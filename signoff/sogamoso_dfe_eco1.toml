@@ -16,22 +16,24 @@ from = ["u_reg_port.flush_level", "u_reg_port.u_sync_flush.q"]
 reason = "register port flush, raised by the cfg_clk reset into core_clk and answered back into cfg_clk, each level through its own sync_bit"
 
 # ECO GOALS
-# From the netlist patch and the placement stage before the routed run: 10,520 new cells and 3,109
-# removed, 407 of the new cells flops. The skew statistic takes most of them: the cubic residual's
-# carry-save rows and prefix adders for the eight samples of a cycle, the registers of its partial
-# sums and of the word before, and the skew counters' next state for the group of four windows, a
-# cycle after the table counters. The register port's flush and the rounding term take about
-# 1,100 new cells, as in the first build of the ECO. The placement stage puts 1,066 buffers between
-# released drivers and their new loads, and repair may add up to 400 more. The 16,514 nets that the
-# patch touches and their neighbours that lose wires for pin access (39,793 nets at placement) are
+# From the netlist patch before the routed run: 10,991 new cells and 3,385 removed, 407 of the new
+# cells flops. The skew statistic takes most of them: the cubic residual's carry-save rows and
+# prefix adders for the eight samples of a cycle, the registers of its partial sums and of the word
+# before, and the skew counters' next state for the group of four windows, a cycle after the table
+# counters. The register port's flush and the rounding term take about 1,100 new cells, as in the
+# first build of the ECO. Logic that random patterns leave at one level almost always is copied
+# from the patched netlist instead of taken from the release (about 470 cells more than run 032's
+# patch, whose equivalence failed on it). The placement stage puts about 1,070 buffers between
+# released drivers and their new loads, and repair may add up to 400 more. The 17,148 nets that the
+# patch touches and their neighbours that lose wires for pin access (45,627 nets in run 032) are
 # rerouted.
 [[goal]]
 figure = "cells_added"
-max = 12000
+max = 13000
 
 [[goal]]
 figure = "cells_removed"
-max = 3200
+max = 3600
 
 [[goal]]
 figure = "nets_rerouted"

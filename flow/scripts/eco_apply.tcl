@@ -61,7 +61,9 @@ foreach name $eco_nets {
     }
 }
 utl::info FLW 969 "ECO: [llength $freed_loads] released loads of touched nets are free for repair_design."
-repair_design_helper
+# Routing lengthens the spread cells' nets: run 032's routed new nets came out up to 7 ps over
+# the 320 ps slew limit at SS after a repair without margin.
+repair_design -verbose -slew_margin 10
 set restored 0
 foreach freed $freed_loads {
     lassign $freed inst master

@@ -352,6 +352,17 @@ class Named:
         return result
 
 
+def weak(value):
+    """A value that random patterns leave at one level almost always, such as the AND of twelve
+    bits. Many routed nets share it, and run 032 took an OR3 of the release for a derivative's
+    all-ones test, so such a net is copied by structure and never matched by its value."""
+    ones = bin(value).count("1")
+    return min(ones, PATTERNS - ones) < WEAK_COUNT
+
+
+WEAK_COUNT = 64
+
+
 def constant(net):
     match = re.fullmatch(r"\d+'[bh]([01])", net)
     return int(match.group(1)) if match else None
@@ -456,7 +467,7 @@ class Patch:
         netlist's depth."""
         # A net fed by a new register is copied by structure: random patterns can take it for a
         # routed net whose function differs only in rare states (es != 0 against e != 0).
-        fed = new_net in self.fed_by_new
+        fed = new_net in self.fed_by_new or weak(value)
         if fed:
             if new_net in self.realized_fed:
                 return self.realized_fed[new_net]
