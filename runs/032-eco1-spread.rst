@@ -1,5 +1,5 @@
-Run 032: ECO 1 with its new cells spread, routed
-=================================================
+Run 032: ECO 1 with its new cells spread, routed and signed off with four failures
+==================================================================================
 
 Run 032 is the revised ECO 1 made again on run 030's release database, in the same clone and build
 folder as run 031. The netlist patch and the load split are those of run 031 (10,520 cells added,
@@ -107,3 +107,33 @@ No pin without access point (DRT-1231) stopped the routing this time::
 
 The GDS merge split no path (``eco-finish: short end segments written apart in 0 nets``).
 ``032-eco1-placed.png`` shows the placed ECO with its cells marked.
+
+Sign-off
+--------
+
+``signoff run signoff/sogamoso_dfe_eco1.toml -j 6 --record`` on this database::
+
+    FAIL  electrical   11 of 13 items passed, 263 s
+            fail slew/func/SS: 12 pins over; worst eco1_cell_2410/A 0.3272 ns (at most 0.32), ...
+    FAIL  equiv        5 of 6 items passed, 448 s
+            fail registers: 517 of 8975 registers' next states differ from the synthesised netlist:
+            g_lane[0].u_skew_b.d_sign_1[0], g_lane[1].u_skew_a.d_sign_1[0], ... and 512 more
+    FAIL  gatesim      22 of 24 items passed, 1312 s
+            fail final/test=estimator: ... SKEW[3] is 232 for a lag of 0.05 samples, expected near 478
+    SIGNOFF FAIL sogamoso_dfe_eco1 (not signed off): 26 passed; failed: gatesim, equiv, rtl, electrical
+
+Every other check passed, among them slack (setup +4.0 ps, hold +5.8 ps), routing, drc, lvs,
+frozen and the goals.
+
+The 517 registers are the derivative gate's flag (``d_sign_1[0]``) of five of the sixteen skew
+units and every skew coefficient and hit counter of the estimator. A trace of their cones in the
+ECO's netlist against the patched synthesis showed the cause. In the patched RTL the flag is
+``|d[21:10] && !&d[21:10]``. The netlist patch names each net by its values over 4,096 random
+patterns, and reuses a routed net of equal values. The all-ones test of twelve bits is 1 in every
+pattern, and the patch took for it an OR3 of the release that is also 1 in every pattern. The
+counters' enables, which decode a window's end, met the same fault. The bench showed it too, at
+gate level. The patch now copies any value with fewer than 64 patterns of its rarer level by
+structure from the patched netlist, as it already did for nets fed by new registers (run 033).
+
+The twelve slew misses are new nets that routing made longer than placement estimated, by at most
+7 ps over the 320 ps limit. Repair of the ECO's nets now keeps a 10% slew margin.

@@ -319,7 +319,7 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 030-eco1-skew-statistic.rst
    * - 031
      - a187e39 to this commit
-     - revised ECO 1 with its new loads split: legal placement, setup met at placement after the Vt step; detailed routing not converged (12,587 violations after six iterations)
+     - revised ECO 1 with its new loads split: legal placement, setup met at placement after the Vt step; detailed routing not converged (12,587 violations after six iterations, 10,651 after eleven)
      - -0.0198
      - -
      - -
@@ -327,6 +327,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 12,587
      - -
      - 031-eco1-load-split.rst
+   * - 032
+     - b2db61c
+     - revised ECO 1 with its new cells spread by global placement: routed clean in seven iterations; sign-off fails equiv, rtl and gatesim (a near-constant net of the release taken for the derivative gate's all-ones test) and slew at 12 new pins
+     - +0.0040
+     - 0.0
+     - +0.0058
+     - 0
+     - 0
+     - 11,695
+     - 032-eco1-spread.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
