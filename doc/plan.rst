@@ -754,16 +754,28 @@ unchanged.
 We keep the patched RTL and bench as patches in ``eco/``, applied by make to a copy under
 ``build/eco1/``. The netlist change is found by synthesizing the patched copy with the release's
 settings and simulating the release's synthesized netlist, the patched one and the routed one on
-the same 4,096 random patterns at registers, macros and ports. A register input whose values differ
-gets the patched cone, copied down to nets that the routed netlist already carries with the same
-values, and the patched routed netlist is simulated again against the patched one. A net that a
-new register feeds is copied gate by gate and never matched by its values, because random patterns
-cannot tell ``es != 0`` of the cubic residual from ``e != 0`` of the release, and the first patch of
-run 030 left the registers of sample 0's residual out. A register that only the patched netlist
-has is paired with a released-only register of the same next state, also in another module:
+the same 65,536 patterns at registers, macros and ports. Half of them are uniform. In the other
+half each register word and input bus takes a bound for each pattern (zero, all ones, the largest
+or smallest signed value, one, all ones but bit 0) or random bits over a run of ones or zeros at
+the bottom, so that saturation and long carries occur. A register input whose values differ gets
+the patched cone, copied down to nets that the routed netlist already carries with the same
+values and that read exactly the same registers and ports. The patched routed netlist is then
+simulated again against the patched one. Two kinds of net are copied gate by gate and never
+matched by their values:
+
+* a net that a new register feeds, because random patterns cannot tell ``es != 0`` of the cubic
+  residual from ``e != 0`` of the release, and the first patch of run 030 left the registers of
+  sample 0's residual out;
+* a net that is at one level in all but 64 patterns or fewer, such as the derivative gate's
+  all-ones test, for which run 032 took an OR3 of the release.
+
+Equal values are still no proof. With 8,192 patterns, run 033's first patches matched a carry term
+of a skew counter that differs from the release's in 6 of 65,536 patterns, and sign-off's
+equivalence check failed on the placed database. That check proves the result.
+
+A register that only the patched netlist has is paired with a released-only register of the same next state, also in another module:
 synthesis of the patched RTL kept fusion's copy of a delayed B sample where the release had kept
-the estimator's, and taken as new it pulled fusion's paths into the patch. Equal values are no
-proof, and sign-off's equivalence check then proves the result. Gates left without loads are
+the estimator's, and taken as new it pulled fusion's paths into the patch. Gates left without loads are
 removed. The 599 new flops are plain DFFHQN cells and stay off the scan chains: four ``sync_bit``
 flops, the port's flush and drain flops, the 33 flops of ``round_source`` and the skew statistic's
 partial sums, copy of the word before and delayed flags. They are listed in

@@ -176,7 +176,7 @@ class Netlist:
 
 # VALUES BY SIMULATION
 
-PATTERNS = 4096
+PATTERNS = 65536
 MASK = (1 << PATTERNS) - 1
 CONSTANT = {0: 0, 1: MASK}
 
@@ -184,6 +184,67 @@ CONSTANT = {0: 0, 1: MASK}
 def random_value(*parts):
     text = "/".join(str(part) for part in parts).encode()
     return int.from_bytes(hashlib.shake_128(text).digest(PATTERNS // 8), "little")
+
+
+# Uniform patterns almost never set a 16-bit word to a bound such as 0x7FFF, or its low 14 bits
+# all to one, so two nets that differ only when a counter saturates or carries into its top bits
+# get equal values (run 033). In the upper half of the patterns each register word and input bus
+# takes, for each pattern, one of these values: zero, all ones, the largest and smallest signed
+# values, one, all ones but bit 0, or random bits with a run of ones or of zeros at the bottom.
+WORD_WIDTH = {}
+CORNERS = 8
+WORD_MASKS = {}
+
+
+def word_of(name):
+    """A register's or port bit's word and bit index, from names such as u.skw\\[0\\]\\[13\\]$_DFF_P_."""
+    plain = re.sub(r"\$_.*$", "", name).replace("\\", "")
+    match = re.fullmatch(r"(.*)\[(\d+)\]", plain)
+    return (match.group(1), int(match.group(2))) if match else (plain, 0)
+
+
+def note_word(name):
+    word, bit = word_of(name)
+    WORD_WIDTH[word] = max(WORD_WIDTH.get(word, 1), bit + 1)
+
+
+def word_masks(word):
+    """Patterns of each kind of value, and for each bit the patterns whose run covers it."""
+    if word not in WORD_MASKS:
+        width = WORD_WIDTH.get(word, 1)
+        half = PATTERNS // 2
+        choice = hashlib.shake_128(f"C/{word}".encode()).digest(half)
+        runs = hashlib.shake_128(f"L/{word}".encode()).digest(half)
+        masks = [0] * CORNERS
+        by_length = [0] * (width + 1)
+        for pattern in range(half):
+            masks[choice[pattern] % CORNERS] |= 1 << (half + pattern)
+            by_length[runs[pattern] % (width + 1)] |= 1 << (half + pattern)
+        covered = []
+        longer = 0
+        for bit in reversed(range(width)):
+            longer |= by_length[bit + 1]
+            covered.append(longer)
+        covered.reverse()
+        WORD_MASKS[word] = (masks, covered)
+    return WORD_MASKS[word]
+
+
+def leaf_value(kind, name):
+    uniform = random_value(kind, name)
+    word, bit = word_of(name)
+    width = WORD_WIDTH.get(word, 1)
+    masks, covered = word_masks(word)
+    run = covered[bit] if bit < len(covered) else 0
+    top = bit == width - 1
+    sets = [False, True, not top, top, bit == 0, bit != 0]
+    corner = 0
+    for index, value in enumerate(sets):
+        if value:
+            corner |= masks[index]
+    lower = (1 << (PATTERNS // 2)) - 1
+    free = lower | ((masks[6] | masks[7]) & ~run)
+    return (uniform & free) | corner | (masks[6] & run)
 
 
 def negate(value):
@@ -224,6 +285,7 @@ class Named:
         self.names = {}
         self.alias = {}
         self.depths = {}
+        self.supports = {}
         self.buffers = set()
         self.rebuild()
 
@@ -246,6 +308,7 @@ class Named:
                     self.loads[net].append((name, pin))
         self.names = {}
         self.depths = {}
+        self.supports = {}
 
     def depth(self, net):
         """Gate levels from a register, macro or port. Buffers do not count."""
@@ -314,7 +377,7 @@ class Named:
         if source is None:
             raise SystemExit(f"eco_netlist: net {net} has no driver")
         if source[0] == "port":
-            return random_value("P", net)
+            return leaf_value("P", net)
         if source[0] == "alias":
             return self.lookup(source[1])
         instance, pin = source
@@ -324,12 +387,51 @@ class Named:
             function = (cell.outputs.get(pin) or "").strip()
             register = self.alias.get(instance, instance)
             if function == "IQN":
-                return negate(random_value("R", register))
+                return negate(leaf_value("R", register))
             if function == "IQ":
-                return random_value("R", register)
+                return leaf_value("R", register)
             return random_value("M", instance, pin)
         env = {p: self.lookup(pins[p]) if p in pins else 0 for p in cell.inputs}
         return function_of(cell, pin)(env)
+
+    def support(self, net):
+        """The registers, macro pins and ports that the net's logic reads, as a bit mask."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            if constant(current) is not None:
+                self.supports[current] = 0
+                stack.pop()
+                continue
+            source = self.driver.get(current)
+            if source is None or source[0] == "port":
+                self.supports[current] = leaf_bit(("P", current))
+                stack.pop()
+                continue
+            if source[0] != "alias":
+                master, pins = self.netlist.instances[source[0]]
+                cell = self.cells[master]
+                if cell.sequential:
+                    function = (cell.outputs.get(source[1]) or "").strip()
+                    register = self.alias.get(source[0], source[0])
+                    key = ("R", register) if function in ("IQ", "IQN") else ("M", source[0], source[1])
+                    self.supports[current] = leaf_bit(key)
+                    stack.pop()
+                    continue
+            children = self._inputs(current)
+            pending = [child for child in children if child not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            stack.pop()
+            mask = 0
+            for child in children:
+                mask |= self.supports[child]
+            self.supports[current] = mask
+        return self.supports[net]
 
     def lookup(self, net):
         value = constant(net)
@@ -350,6 +452,15 @@ class Named:
         for port in self.netlist.outputs:
             result[("port", port)] = port
         return result
+
+
+LEAF_BITS = {}
+
+
+def leaf_bit(key):
+    if key not in LEAF_BITS:
+        LEAF_BITS[key] = len(LEAF_BITS)
+    return 1 << LEAF_BITS[key]
 
 
 def weak(value):
@@ -406,12 +517,17 @@ class Patch:
         upstream = self.final.driver.get(pins[self.final.cells[master].inputs[0]])
         return 1 if upstream is not None and upstream[0] == "port" else 2
 
-    def existing(self, value, limit=None):
+    def existing(self, value, limit=None, support=None):
         """The routed net for 'value': one that the replaced logic used, or the best ranked.
-        With a limit, only a net at most that many gate levels deep serves."""
+        With a limit, only a net at most that many gate levels deep serves. With a support, only
+        a net that reads exactly those registers and ports serves: equal values over the random
+        patterns can hide a difference in rare states, such as a counter's clear at the end of a
+        group of four windows against the release's clear at every window (run 033)."""
         nets = self.by_name.get(value)
         if nets and limit is not None:
             nets = [net for net in nets if self.final.depth(net) <= limit]
+        if nets and support is not None:
+            nets = [net for net in nets if self.final.support(net) == support]
         if not nets:
             return None
         hinted = [net for net in nets if net in self.hints]
@@ -473,22 +589,24 @@ class Patch:
                 return self.realized_fed[new_net]
             return self._copy(value, new_net, fed)
         limit = self.new.depth(new_net) + self.depth_margin if self.depth_margin is not None else None
-        if self.existing(value, limit) is not None:
-            return self.existing(value, limit)
-        if value in self.realized:
-            return self.realized[value]
+        support = self.new.support(new_net)
+        if self.existing(value, limit, support) is not None:
+            return self.existing(value, limit, support)
+        key = (value, support)
+        if key in self.realized:
+            return self.realized[key]
         inverted_limit = limit - 1 if limit is not None else None
-        if self.existing(negate(value), inverted_limit) is not None:
+        if self.existing(negate(value), inverted_limit, support) is not None:
             net = self._add_net()
-            self._add_instance(self.inverter, {"A": self.existing(negate(value), inverted_limit), "Y": net})
-            self.realized[value] = net
+            self._add_instance(self.inverter, {"A": self.existing(negate(value), inverted_limit, support), "Y": net})
+            self.realized[key] = net
             return net
         return self._copy(value, new_net, fed)
 
     def _copy(self, value, new_net, fed):
         """The patched netlist's gate or register for 'new_net', with its inputs realized."""
         cache = self.realized_fed if fed else self.realized
-        key = new_net if fed else value
+        key = new_net if fed else (value, self.new.support(new_net))
         source = self.new.driver.get(new_net)
         if source is None or source[0] == "port":
             raise SystemExit(f"eco_netlist: no routed net for {new_net}")
@@ -603,6 +721,12 @@ def main():
     released = Named(Netlist(args.released, cells), cells)
     patched = Named(Netlist(args.patched, cells), cells)
     routed = Named(Netlist(args.routed, cells), cells)
+    for named in (released, patched, routed):
+        for name, (master, _) in named.netlist.instances.items():
+            if cells[master].sequential:
+                note_word(name)
+        for port in named.netlist.inputs:
+            note_word(port)
 
     # Every sink of the release must carry the same function in the routed netlist.
     def inserted(key):
