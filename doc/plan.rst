@@ -803,6 +803,9 @@ wires nor guides.
 Setup repair first sizes the new cells. Where it still fails, the released gates in front of the
 failing endpoints may change their threshold voltage, which keeps their footprint. After routing,
 every path with under 3 ps of setup slack has its data cells swapped to SLVT, which changes no wire.
+Before that, the buffer of every clock leaf that the new flops took past the release's fullest leaf
+(28 sinks) is swapped to SLVT as well: in run 033 a leaf of 45 sinks missed the 60 ps clock slew
+limit at TT by 1.3 ps.
 The parasitics for those swaps are extracted in a session of their own, because extraction takes
 the routed wires' patches out of the database that the swap step writes back (run 027).
 The GDS is streamed from a copy of the DEF in which a run of wire that ends in a segment shorter

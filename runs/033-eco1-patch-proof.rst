@@ -53,3 +53,62 @@ differs in rarer states than the patterns reach is found only by sign-off's equi
 
 The patch is 4 minutes and 3.3 GB at 65,536 patterns (``eco-netlist-bad`` measured). Its two bad
 cases still fail as they must.
+
+Placement and routing
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 032
+     - run 033
+   * - cells added: patch, split buffers, repair, hold
+     - 10,520, 1,066, 93, 35 (11,714)
+     - 10,927, 1,219, 142, 28 (12,316)
+   * - cells removed
+     - 3,109
+     - 3,103
+   * - fullest 10 um bin after placement
+     - 80%
+     - 80%
+   * - setup at placement after the Vt step
+     - +0.07 ps
+     - +0.10 ps, then -9.8 ps at one lane endpoint with one released cell back to its footprint
+   * - nets that lose their wires
+     - 45,627
+     - 47,053
+   * - violations by routing iteration
+     - 24,904, 3,167, 2,459, 141, 4, 1, 1, 0
+     - 25,140, 3,305, 2,518, 136, 14, 8, 7, 7, 0
+   * - detailed routing, 12 threads
+     - 36 min 46 s
+     - 44 min 30 s
+   * - routed wire length (release: 392.1 mm)
+     - 450.5 mm
+     - 452.7 mm
+   * - setup at SS before and after the SLVT step
+     - -35.7 ps, then +4.0 ps (183 cells)
+     - -18.6 ps, then +3.6 ps (245 cells in two rounds)
+   * - ``core_clk`` insertion delay, skew outside the schedule
+     - 324.9 ps, 52.0 ps
+     - 325.6 ps, 52.6 ps
+
+``033-eco1.png`` shows the routed ECO with its cells marked.
+
+Clock slew
+----------
+
+The first sign-off run on this database passed every check that it reached (equiv, frozen, slack,
+electrical, routing, drc, lvs, gatesim among them) but one::
+
+    FAIL  clocks       26 of 28 items passed, 880 s
+            fail slew/func/TT: 61.331 ps (at most 60), u_lms.g_conv[1].word_cubic[2][46]$_DFF_P_/CLK; 6 of 8975 pins over
+
+Each new flop takes the clock leaf of its nearest peer, and the new flops of the estimator gathered
+on a few leaves: ``clknet_leaf_254`` went from the release's load to 45 sinks, against 28 on the
+release's fullest leaf. The run was stopped, and the SLVT step now first swaps the buffer of every
+leaf with more sinks than 28 to the SLVT flavour of its footprint (14 leaves, no wire changed).
+The setup swaps that follow found nothing under 3 ps (setup +3.7 ps, hold +3.0 ps in the step's own
+timing). The list of the first SLVT step's 245 swaps was overwritten by the second step's empty
+one, because the database was not routed again. A clean ``make eco`` runs both swaps in one step.

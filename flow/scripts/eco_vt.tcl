@@ -9,6 +9,56 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set_propagated_clock [all_clocks]
 read_spef $::env(RESULTS_DIR)/6_1_eco_vt.spef
+
+# CLOCK LEAVES LOADED BY THE ECO
+# Each new flop takes the leaf net of its nearest peer, and in run 033 one leaf grew from the
+# release's fullest load to 45 sinks and missed the 60 ps clock slew limit at TT by 1.3 ps. The
+# buffer of every leaf net with more sinks than any leaf of the release takes the SLVT flavour of
+# its footprint, so no wire changes. Its sinks' clock then comes a few ps earlier, which the setup
+# swaps below see.
+source $::env(OBJECTS_DIR)/eco_placed.tcl
+set new_cells [dict create]
+foreach name $eco_cells {
+    dict set new_cells $name 1
+}
+set leaves {}
+set fullest 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match "clknet_leaf_*" [$net getName]]} {
+        continue
+    }
+    set sinks 0
+    set released 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        incr sinks
+        if {![dict exists $new_cells [[$iterm getInst] getName]]} {
+            incr released
+        }
+    }
+    set fullest [expr {max($fullest, $released)}]
+    lappend leaves [list $net $driver $sinks]
+}
+set faster_leaves 0
+foreach leaf $leaves {
+    lassign $leaf net driver sinks
+    if {$sinks <= $fullest || $driver eq ""} {
+        continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] -> base flavour]} {
+        continue
+    }
+    $driver swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+    utl::info FLW 974 "ECO: [$net getName] has $sinks sinks, so [$driver getName] is now ${base}_ASAP7_75t_SL."
+    incr faster_leaves
+}
+utl::info FLW 975 "ECO: $faster_leaves leaf buffers swapped to SLVT, the release's fullest leaf having $fullest sinks."
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
