@@ -289,7 +289,8 @@ eco-netlist: $(RESULTS_DIR)/1_2_yosys.v $(ECO_RELEASE)/1_2_yosys.v $(ECO_RELEASE
 	    --patched $(RESULTS_DIR)/1_2_yosys.v --routed $(ECO_RELEASE)/6_final.v \
 	    --liberty $(ECO_LIBS) --macro-lef $(RAM_LEFS) --inserted 'scan_out*' --prefix $(FLOW_VARIANT) \
 	    --tcl $(OBJECTS_DIR)/eco_patch.tcl --summary $(REPORTS_DIR)/eco_patch.json \
-	    --frozen $(REPORTS_DIR)/frozen.toml --start build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.odb
+	    --frozen $(REPORTS_DIR)/frozen.toml --start build/flow/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_final.odb \
+	    $(if $(wildcard $(PROJECT_DIR)/eco/$(FLOW_VARIANT)/clock_leaves.txt),--clock-leaves $(PROJECT_DIR)/eco/$(FLOW_VARIANT)/clock_leaves.txt)
 	cmp -s $(REPORTS_DIR)/frozen.toml $(PROJECT_DIR)/signoff/$(DESIGN_NAME)_$(FLOW_VARIANT)_frozen.toml || \
 	    echo "eco-netlist: the [frozen] table differs from signoff/$(DESIGN_NAME)_$(FLOW_VARIANT)_frozen.toml"
 	{ echo "# Written by the eco-netlist step of flow/Makefile from the netlist patch: the new plain flops,"; \
@@ -353,6 +354,12 @@ eco-vt:
 	    $(FLOW_DIR)/scripts/eco_extract.tcl > /dev/null
 	ECO_VT_MARGIN=$(ECO_VT_MARGIN) $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_5_eco_vt.log \
 	    $(FLOW_DIR)/scripts/eco_vt.tcl > /dev/null
+	{ echo "# Written by the eco-vt step of flow/Makefile: the leaf buffers swapped to SLVT, which the"; \
+	  echo "# [frozen] table lists."; \
+	  sed -n 's/.*FLW-0974\] ECO: .* so \([^ ]*\) is now .*/\1/p' $(LOG_DIR)/5_5_eco_vt.log | sort; \
+	} > $(REPORTS_DIR)/clock_leaves.txt
+	cmp -s $(REPORTS_DIR)/clock_leaves.txt $(PROJECT_DIR)/eco/$(FLOW_VARIANT)/clock_leaves.txt || \
+	    echo "eco-vt: the swapped leaf buffers differ from eco/$(FLOW_VARIANT)/clock_leaves.txt"
 
 eco-image: $(RESULTS_DIR)/6_final.odb
 	$(OPENROAD_EXE) -python $(FLOW_DIR)/scripts/layout_image.py --odb $< --mark $(REPORTS_DIR)/eco_cells.txt \

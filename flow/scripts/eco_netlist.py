@@ -708,6 +708,7 @@ def main():
                         help="gate levels by which a reused routed net may be deeper than the patched one")
     parser.add_argument("--frozen", help="sign-off [frozen] table to write")
     parser.add_argument("--start", help="start database named in the [frozen] table")
+    parser.add_argument("--clock-leaves", help="leaf buffers that the SLVT step swaps, for the [frozen] table")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -955,7 +956,11 @@ def main():
     # tree, so both are listed with their reason.
     if args.frozen:
         new_registers = sorted(name for name, master in patch.added if cells[master].sequential)
-        names = sorted(name for name, _ in removed) + new_registers
+        leaves = []
+        if args.clock_leaves:
+            leaves = sorted(line.strip() for line in open(args.clock_leaves)
+                            if line.strip() and not line.startswith("#"))
+        names = sorted(name for name, _ in removed) + new_registers + leaves
         lines = [
             f"# Written by flow/scripts/eco_netlist.py for {args.prefix} from the release's netlists and the",
             "# patched RTL's synthesis. Do not edit: make the ECO's netlist step again.",
@@ -969,7 +974,9 @@ def main():
         lines += [
             "]",
             f'reason = "{len(removed)} gates of the release lose their loads to the patch and are removed, '
-            f'and {len(new_registers)} new registers join the cfg_clk and core_clk trees"',
+            f'and {len(new_registers)} new registers join the cfg_clk and core_clk trees'
+            + (f', so that {len(leaves)} leaf buffers of core_clk carry more sinks than any leaf of the release '
+               'and take the SLVT flavour of their footprint for the clock slew limit' if leaves else '') + '"',
         ]
         with open(args.frozen, "w") as handle:
             handle.write("\n".join(lines) + "\n")
