@@ -112,3 +112,47 @@ leaf with more sinks than 28 to the SLVT flavour of its footprint (14 leaves, no
 The setup swaps that follow found nothing under 3 ps (setup +3.7 ps, hold +3.0 ps in the step's own
 timing). The list of the first SLVT step's 245 swaps was overwritten by the second step's empty
 one, because the database was not routed again. A clean ``make eco`` runs both swaps in one step.
+
+Sign-off
+--------
+
+The second sign-off run, on the database with the leaf buffers swapped, first failed ``frozen``,
+because the [frozen] table's clock tree counts a buffer's master::
+
+    FAIL  frozen       6 of 7 items passed, 303 s
+            fail clock_tree: 14 changes: clkbuf_leaf_103_core_clk_root_regs (was BUFx12f_ASAP7_75t_L ...
+            is BUFx12f_ASAP7_75t_SL ...) ... and 9 more
+
+The SLVT step now writes the swapped leaf buffers to a report that ``eco-vt`` compares with
+``eco/eco1/clock_leaves.txt``, and the netlist step lists them under the table's ``except`` with
+the reason. The third run::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  clocks       28 of 28 items passed
+    PASS  goals        10 of 10 items passed
+    SIGNOFF PASS sogamoso_dfe_eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup is +3.7 ps at SS and hold +5.3 ps at FF, the goals read 12,316 cells added, 3,103 removed
+and 42,400 nets rerouted, and mutants 28 of 30 (19 of 20 in control) with coverage at 98.9% of
+lines and 94.8% of branches.
+
+``make eco-own-checks`` on the same database passed every check but one: the ECO bench (22 of 22
+runs), the unit benches, the netlist step's bad cases, the clock tree (insertion 325.0 ps, skew
+51.9 ps, every schedule group within its 20 ps), its bad case, the four-state reset simulation and
+the scan shift of all 16 chains. The floorplan check failed::
+
+    FAIL utilization: 55.67% = (11061.2 synthesized + 4213.4 macro um2) / 27436.6 um2 core, target 52 +-2
+
+The release reads 51.97%, and the ECO's new logic adds about 1,000 um2 on the locked core. It
+stands in signoff/pending as ``eco1_utilization``. ``check_cells.py``, which ``check-final`` runs
+after the floorplan check, was run by hand: SLVT 15.3% of 88,551 cells, hold buffers 0.90% of the
+cell area. The hand-off views, the hold-only views (within 0.1 ps of flat timing) and the resolved
+SDCs were written from this database.
+
+Not checked
+-----------
+
+- The database was made in a clone on run 030's release database, not by a clean ``make
+  signoff`` of the landing commit, and the SLVT step ran twice on it (see the README).
+- The release configuration was not signed off again in this run; its figures are run 030's.

@@ -337,6 +337,16 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 11,695
      - 032-eco1-spread.rst
+   * - 033
+     - 316f437 to b8f6b95
+     - revised ECO 1 with a patch that reuses only nets of equal support, over 65,536 patterns: equivalence on the placed database, routed clean in nine iterations, clock leaves loaded past the release's fullest on SLVT; ``SIGNOFF PASS sogamoso_dfe_eco1: 30 passed``; own floorplan check fails on starting utilization (55.67%)
+     - +0.0037
+     - 0.0
+     - +0.0053
+     - 0
+     - 0
+     - 11,746
+     - 033-eco1-patch-proof.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at

@@ -8,7 +8,7 @@ A background sign-error LMS estimator keeps the 16 tables, 16 skew coefficients,
 B's offset up to date from live returns. The block is one flat level, `sogamoso_dfe`, in ASAP7 at
 1.125 GHz, with 16 table RAMs and two snapshot RAMs.
 
-![Routed block after ECO 1, run 028, the ECO's cells in magenta](runs/028-eco1.png)
+![Routed block after ECO 1, run 033, the ECO's cells in magenta](runs/033-eco1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
@@ -22,17 +22,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.0 | frozen RTL of a11abf6, database and views of 33f0110 | d441af0 | 023 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `make bench` fails its two listed runs | no |
 | 1.1, first build | release 1.0 with the register-port flush of ECO 1 | 8779af1 | 024 | `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench` | no, replaced |
 | 1.1, second build | release 1.0 with ECO 1 (eco/eco1): the register-port flush and the skew correction's rounding term | c8b6f61 | 027 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 25 passed; failed: routing, drc, lvs, goals` | no, replaced |
-| 1.1 | the same ECO, with its wire patches kept | 4287cf7; database of ca805a1 | 027 for the release, 028 for the ECO | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 29 passed`; `make eco-bench` fails its listed skew runs | no |
-| 1.1, revised ECO | ECO 1 with the skew statistic of the design review's ECO-15 to ECO-17 (eco/eco1 of this commit) | this commit | 030, 031 | `SIGNOFF PASS sogamoso_dfe: 29 passed`; the ECO's bench passes all 22 runs, and the ECO has no routed database yet | no |
+| 1.1, third build | the same ECO, with its wire patches kept | 4287cf7; database of ca805a1 | 027 for the release, 028 for the ECO | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 29 passed`; `make eco-bench` fails its listed skew runs | no, replaced |
+| 1.1 | ECO 1 with the skew statistic of the design review's ECO-15 to ECO-17 (eco/eco1) on release 1.0's database | b8f6b95 for the database, this commit for its views and records | 030 for the release, 033 for the ECO | `SIGNOFF PASS sogamoso_dfe: 29 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 30 passed`; `make eco-own-checks` fails `check-final` on starting utilization (55.67%, listed); every other own check passes | no |
 
 A clone carries no tags, so the releases are named here by commit. The block is signed off only
-when the ECO configuration gives SIGNOFF PASS and every own check passes on it, and it is not
-signed off. Release 1.1 as built in run 028 passes sign-off in both configurations, but its own
-bench failed the skew runs of both converters at some seeds. ECO 1 has since been revised: the
-skew fields take a cubic residual error, a derivative gate and a decision on four windows
-(doc/plan.rst, Background estimation), and the ECO's bench now passes every run, the six skew runs
-among them. The revised ECO has no routed database yet: run 031 placed it with setup met, but its detailed
-routing had not converged ([runs/031-eco1-load-split.rst](runs/031-eco1-load-split.rst)), so the eco/ patches of this commit are not those of run 028's database.
+when the ECO configuration gives SIGNOFF PASS and every own check passes on it. Release 1.1 as built
+in run 028 passed sign-off in both configurations, but its own bench failed the skew runs of both
+converters at some seeds. ECO 1 was then revised: the skew fields take a cubic residual error, a
+derivative gate and a decision on four windows (doc/plan.rst, Background estimation), and the
+ECO's bench passes every run, the six skew runs among them.
+
+The revised ECO took three runs on run 030's release database. Run 031 placed each new cell at the
+centre of its pins, and detailed routing did not converge in the piles of new cells east of the
+tables ([runs/031-eco1-load-split.rst](runs/031-eco1-load-split.rst)). Run 032 spread the new
+cells by global placement with the released cells held and routed clean, but its netlist patch had
+taken near-constant nets of the release for new logic, so equivalence, the RTL comparison and the
+gate-level bench failed ([runs/032-eco1-spread.rst](runs/032-eco1-spread.rst)). Run 033 reuses a
+routed net only where it reads the same registers and ports, names nets over 65,536 patterns with
+word bounds and carry runs, and swaps the buffers of overloaded clock leaves to SLVT
+([runs/033-eco1-patch-proof.rst](runs/033-eco1-patch-proof.rst)). Its ECO configuration gives `SIGNOFF PASS
+sogamoso_dfe_eco1: 30 passed` (setup +3.7 ps, hold +5.3 ps). Of the ECO's own checks, the floorplan
+check fails on starting utilization: the patched RTL synthesizes to 55.67% of the release's locked
+core, against 52 +-2%, so the block is not signed off. The release database is run 030's and the
+ECO was made on it in a clone; a clean `make signoff` of this commit has not been run.
 
 Run 027 is `make signoff` on a fresh clone of 33cafbc on a new machine, with nothing copied in.
 It rebuilt the release database from RTL to GDS, exactly as run 023, and made the ECO on it. The
@@ -60,41 +72,40 @@ Later RTL changes go in as ECOs, and ECO 1 is the only one.
 
 ## Targets
 
-Figures are those of release 1.1 as built in run 028, the ECO 1 database of commit 4287cf7's
-patches (`signoff` 1.6d, `-j 6 --record`, runs/signoff.csv), with release 1.0's from run 027 where
-they differ. Run 030 gave release 1.0 the same figures. The own checks of release 1.1 ran on run
-028's ECO database, whose RTL is that of a11abf6 with eco/eco1/rtl.patch of 4287cf7. The function
-row also gives the revised ECO's RTL of this commit, which has no database yet.
+Figures are those of release 1.1 from run 033, ECO 1 of commit b8f6b95 on run 030's release
+database (`signoff` 1.6d, `-j 6 --record`, runs/signoff.csv, and the own checks of `make
+eco-own-checks` on the same database), with release 1.0's from runs 027 and 030 where they differ.
 
 | target | limit | release 1.1 (ECO 1) | release 1.0 | from |
 |---|---|---|---|---|
 | throughput | at least 4.5 GS/s | 4.5045 GS/s | same | bench `workload`, `signoff` bench |
 | latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | same | bench `workload` |
-| setup, func | met at SS and FF | +3.2 ps at SS, +275.3 ps at FF | +1.6, +275.2 | `signoff` slack |
-| hold, func | met at SS and FF | +8.3 ps at SS, +5.7 ps at FF | +7.6, +4.7 | same |
-| setup, shift | met at SS and FF | +393.7 ps at SS, +644.3 ps at FF | same | same |
-| hold, shift | met at SS and FF | +8.3 ps at SS, +5.7 ps at FF | +7.6, +4.7 | same |
+| setup, func | met at SS and FF | +3.7 ps at SS, +275.3 ps at FF | +1.6, +275.2 | `signoff` slack |
+| hold, func | met at SS and FF | +8.5 ps at SS, +5.3 ps at FF | +7.6, +4.7 | same |
+| setup, shift | met at SS and FF | +392.9 ps at SS, +643.9 ps at FF | +393.7, +644.3 | same |
+| hold, shift | met at SS and FF | +8.5 ps at SS, +5.3 ps at FF | +7.6, +4.7 | same |
 | slew, capacitance | Liberty and SDC limits | none over | same | `signoff` electrical |
-| hold buffers | under 10% of standard-cell area | 1,418, 0.97% of 10,698 um2 | 1,417, 0.97% of 10,645 um2 | `scripts/check_cells.py` |
-| SLVT share | at most 25% of cells | 15.8% of 79,728 | 15.6% of 79,338 | same |
-| `core_clk` insertion delay | at most 350 ps | 325.2 ps latest, 302.3 ps mean | 320.1, 300.5 | `scripts/check_clock_tree.tcl`, routed SPEF at SS |
-| skew outside the schedule | at most 80 ps | 52.7 ps | 47.7 ps | same |
-| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | worst member: tables +5.7 (mean -57.6), snapshot +2.2, gain ratio +8.7, LMS counters -8.5, pending updates -11.6 | tables +7.4, others within 10.1 | same |
-| static IR drop | 3% per rail | 1.73% VDD (12.1 mV); estimate, RAM power from Liberty and the specification's figures | same | `signoff` ir |
+| hold buffers | under 10% of standard-cell area | 1,445, 0.90% of 11,746 um2 | 1,417, 0.97% of 10,645 um2 | `scripts/check_cells.py` (run by hand on run 033, because `check-final` stops at the floorplan check) |
+| SLVT share | at most 25% of cells | 15.3% of 88,551 | 15.6% of 79,338 | same |
+| `core_clk` insertion delay | at most 350 ps | 325.0 ps latest, 304.1 ps mean | 320.1, 300.5 | `scripts/check_clock_tree.tcl`, routed SPEF at SS |
+| skew outside the schedule | at most 80 ps | 51.9 ps | 47.7 ps | same |
+| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | worst member: tables +3.7 (mean -59.4), snapshot -0.6, gain ratio +9.1, LMS counters -9.7, pending updates -15.4 | tables +7.4, others within 10.1 | same |
+| static IR drop | 3% per rail | 1.75% VDD (12.2 mV); estimate, RAM power from Liberty and the specification's figures | 1.73% | `signoff` ir |
 | routing rules, DRC | clean | clean | same | `signoff` routing, drc |
 | LVS | clean | clean (metal traced to cell pins, the kit has no LVS deck) | same | `signoff` lvs |
 | antennas | clean | not checked: the kit's LEFs carry no antenna rules | same | `signoff` antenna |
 | die aspect, outline | 1.59 to 1.61, 28,980 to 29,570 um2 | 1.600, 29,277 um2 (216.432 x 135.270 um) | same | `signoff` goals |
+| starting utilization | 52% +-2 | 55.67% from the patched RTL's synthesis on the release's core (listed) | 51.97% | `scripts/check_floorplan.py` |
 | M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | same | `scripts/check_floorplan.py` |
-| scan chains | 16 chains, one domain each | 16 chains, all 8,360 scan flops, traced and shifted on the final netlist; 39 new flops off the chains (eco/eco1/off_scan.txt) | 16 chains, 8,360 flops | `tests/scan_shift`, `scripts/check_floorplan.py` |
-| cells | about 50,000 planned | 79,728 placed; the patched RTL synthesizes to 81,439, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size |
+| scan chains | 16 chains, one domain each | 16 chains, all 8,360 scan flops, traced and shifted on the final netlist; 599 new flops off the chains (eco/eco1/off_scan.txt) | 16 chains, 8,360 flops | `tests/scan_shift`, `scripts/check_floorplan.py` |
+| cells | about 50,000 planned | 88,551 placed; the patched RTL synthesizes to 89,809, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size, `scripts/check_cells.py` |
 | register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
-| function on live returns | every coefficient tracked | run 028's build: B within tolerance at seed 1 only, A not. Revised ECO RTL (this commit): `test=skew_live` passes for B and A at seeds 1 to 3; over seeds 1 to 80, B passes 76 and A 51 | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
-| bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20; revised RTL 28 of 30 and 19 of 20 with the two new checks | 29 of 30, 19 of 20 | `signoff` mutants (`--only coverage,mutants` for the revised RTL) |
-| bench coverage | 90% of lines and branches | 98.8%, 94.8%; revised RTL 98.88%, 94.85% with the two new checks | 98.8%, 94.6% | same |
+| function on live returns | every coefficient tracked | `test=skew_live` passes for B and A at seeds 1 to 3 (22 of 22 ECO bench runs in run 033); over seeds 1 to 80, B passes 76 and A 51 (revised RTL, run 030's study) | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
+| bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | `signoff` mutants |
+| bench coverage | 90% of lines and branches | 98.9%, 94.8% | 98.8%, 94.6% | same |
 | gate-level bench | every run passes | 24 of 24 | same | `signoff` gatesim |
-| ECO size | the plan's goals | 1,144 cells added (goal 1,280), 754 removed (760), 10,018 nets rerouted (16,000) | | `signoff` frozen, goals |
-| hand-off views | LEF and Liberty for each mode at SS and FF, committed | written by run 027 under views/eco1/, with hold-only views; 5 of 5 rebuilt equal in run 028 | 5 of 5 rebuilt equal | `signoff` rebuilt |
+| ECO size | the plan's goals | 12,316 cells added (goal 13,000), 3,103 removed (3,600), 42,400 nets rerouted (65,000) | | `signoff` frozen, goals |
+| hand-off views | LEF and Liberty for each mode at SS and FF, committed | written from run 033's database under views/eco1/, with hold-only views; 5 of 5 rebuilt equal | 5 of 5 rebuilt equal | `signoff` rebuilt |
 
 ## Open
 
@@ -107,13 +118,11 @@ These stand in signoff/pending. For the release 1.0 configuration, whose RTL sta
 
 For the ECO 1 configuration:
 
-- `eco1_database`: the revised ECO's RTL has no routed database. In the best of run 030's ten
-  placements on the release's database, the registers of the cubic residual's partial sums miss
-  setup at SS by 24.5 ps at 5 endpoints after repair and Vt swaps. A cell that the Vt step widened
-  overlapped its neighbour, and the tenth placement, which keeps such cells' width, had not ended
-  when this was written. The next steps are a sign-bit copy that takes the new adders' load off
-  the released word registers, and routing. Run 028's `SIGNOFF PASS sogamoso_dfe_eco1` is of the
-  ECO's first build, without the skew statistic.
+- `eco1_utilization`: the floorplan check of the ECO's own checks reads a starting utilization of
+  55.67% (11,061 um2 synthesized from the patched RTL and 4,213 um2 of macros on the 27,437 um2
+  core), against 52 +-2%. The release reads 51.97%. The ECO keeps the release's locked outline and
+  core, and its new logic adds about 1,000 um2, so only a new floorplan would meet the figure.
+  Sign-off of the ECO configuration passes (run 033).
 
 Known differences from the specification's figures:
 
@@ -137,13 +146,19 @@ Other open items:
   (design review ECO-13). The project's bench does not test the bound. A scratch bench of the
   port's logic ran 1,062,560 cases around it, and the `register_port` test drives one pulse
   below it, at a timing where the port still keeps its rule.
-- The ECO's new flops are off the scan chains: 39 in run 028's build (the rounding generator and
-  the register port), 599 with the skew statistic (eco/eco1/off_scan.txt).
+- The ECO's new flops are off the scan chains: 599 with the skew statistic (eco/eco1/off_scan.txt).
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI took 14 minutes on a clean clone of commit d617196 with an empty HOME, with an ECO placement
-  running beside it. CI's placement leaves out `repair_design`, which took 10 minutes.
+- CI took 17 minutes on a clean clone of commit 41bded2 with an empty HOME, with a sign-off run
+  beside it. Later commits changed only the ECO's flow scripts, views, documents and records,
+  which CI does not run. CI's placement leaves out `repair_design`, which took 10 minutes.
+- The ECO's netlist patch matches nets by simulation. Equal values are no proof, and a match
+  that differs in rarer states than its 65,536 patterns reach is found only by sign-off's
+  equivalence check, as in run 033's first patches.
+- The ECO's SLVT step of run 033 ran twice on one routed database: the setup swaps first, and
+  then the clock leaf swaps and a second setup pass, which swapped nothing. A clean `make eco`
+  runs both in one step and may swap other cells.
 
 ## Known weaknesses
 
