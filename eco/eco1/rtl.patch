@@ -1,6 +1,18 @@
+diff -ruN a/rtl/corr_lane.sv b/rtl/corr_lane.sv
+--- a/rtl/corr_lane.sv	2026-12-25 04:45:35.643567398 +0000
++++ b/rtl/corr_lane.sv	2026-12-25 04:45:44.862278561 +0000
+@@ -289,7 +289,7 @@
+     fraction_other <= {4{~rst & in_valid & ~in_frame}} & in_code[3:0];
+     read_frame <= in_frame;
+     read_code <= in_code;
+-    read_ovr <= in_ovr;
++    read_ovr <= in_valid & in_ovr;
+   end
+ 
+   // Slope times fraction as four gated addends, compressed with the offset
 diff -ruN a/rtl/files.f b/rtl/files.f
---- a/rtl/files.f	2026-12-24 01:21:30.842500691 +0000
-+++ b/rtl/files.f	2026-12-24 01:21:30.865942559 +0000
+--- a/rtl/files.f	2026-12-25 04:45:35.643823689 +0000
++++ b/rtl/files.f	2026-12-25 04:45:35.652804559 +0000
 @@ -8,6 +8,7 @@
  rtl/prefix_adder.sv
  rtl/corr_lane.sv
@@ -9,9 +21,23 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/skew_corr.sv
  rtl/gain_track.sv
  rtl/fusion.sv
+diff -ruN a/rtl/fusion.sv b/rtl/fusion.sv
+--- a/rtl/fusion.sv	2026-12-25 04:45:35.643945257 +0000
++++ b/rtl/fusion.sv	2026-12-25 04:45:44.862574275 +0000
+@@ -123,8 +123,8 @@
+       seq_zb[4+j] = in_zb[20*j +: 20];
+       seq_ovr_a[4+j] = in_ovr_a[j];
+       seq_ovr_b[4+j] = in_ovr_b[j];
+-      seq_edge_a[4+j] = in_code_a[10*j +: 10] == 10'd0 || in_code_a[10*j +: 10] == 10'd1023;
+-      seq_edge_b[4+j] = in_code_b[10*j +: 10] == 10'd0 || in_code_b[10*j +: 10] == 10'd1023;
++      seq_edge_a[4+j] = in_valid && (in_code_a[10*j +: 10] == 10'd0 || in_code_a[10*j +: 10] == 10'd1023);
++      seq_edge_b[4+j] = in_valid && (in_code_b[10*j +: 10] == 10'd0 || in_code_b[10*j +: 10] == 10'd1023);
+     end
+ 
+     // A written -4 is read as -3
 diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
---- a/rtl/lms_est.sv	2026-12-24 01:21:30.842757882 +0000
-+++ b/rtl/lms_est.sv	2026-12-24 04:47:23.643468111 +0000
+--- a/rtl/lms_est.sv	2026-12-25 04:45:35.644189234 +0000
++++ b/rtl/lms_est.sv	2026-12-25 04:45:44.863244151 +0000
 @@ -65,6 +65,37 @@
      return total;
    endfunction
@@ -238,9 +264,10 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
      logic [15:0] skw_hits [8];
      logic [15:0] skw [8];
  
+-    assign count_now = state == COUNT && hit_counting;
 +    logic        skew_group_end;
 +
-     assign count_now = state == COUNT && hit_counting;
++    assign count_now = hit_counting;
      assign clear_counters = state == WAIT && pending[8*x +: 8] == '0;
  
      clock_gate u_gate_counters (
@@ -289,19 +316,20 @@ diff -ruN a/rtl/lms_est.sv b/rtl/lms_est.sv
  
      always_ff @(posedge clk) begin
        if (state == HOLD) begin
-@@ -384,7 +545,8 @@
+@@ -384,7 +545,9 @@
  
          case (state)
            COUNT: begin
 -            decide_step <= '0;
-+            // One idle step first, for the last word's skew counts
-+            decide_step <= 4'hF;
++            // Two idle steps first: the last word's table counts land in the first, its skew
++            // counts in the second.
++            decide_step <= 4'hE;
              if (window_end)
                state <= DECIDE;
            end
 diff -ruN a/rtl/reg_port.sv b/rtl/reg_port.sv
---- a/rtl/reg_port.sv	2026-12-24 01:21:30.843452844 +0000
-+++ b/rtl/reg_port.sv	2026-12-24 01:21:30.866177018 +0000
+--- a/rtl/reg_port.sv	2026-12-25 04:45:35.644915366 +0000
++++ b/rtl/reg_port.sv	2026-12-25 04:45:35.653637010 +0000
 @@ -28,6 +28,10 @@
    logic       request_level;
    logic       done_sync;
@@ -358,7 +386,7 @@ diff -ruN a/rtl/reg_port.sv b/rtl/reg_port.sv
  endmodule
 diff -ruN a/rtl/round_source.sv b/rtl/round_source.sv
 --- a/rtl/round_source.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/round_source.sv	2026-12-24 01:21:30.866326919 +0000
++++ b/rtl/round_source.sv	2026-12-25 04:45:35.653847465 +0000
 @@ -0,0 +1,22 @@
 +// Pseudo-random rounding terms for the skew products, restarted with every read run.
 +module round_source (
@@ -383,8 +411,8 @@ diff -ruN a/rtl/round_source.sv b/rtl/round_source.sv
 +
 +endmodule
 diff -ruN a/rtl/skew_corr.sv b/rtl/skew_corr.sv
---- a/rtl/skew_corr.sv	2026-12-24 01:21:30.843704876 +0000
-+++ b/rtl/skew_corr.sv	2026-12-24 01:27:02.531417994 +0000
+--- a/rtl/skew_corr.sv	2026-12-25 04:45:35.645180092 +0000
++++ b/rtl/skew_corr.sv	2026-12-25 04:45:35.654089900 +0000
 @@ -9,16 +9,18 @@
    input  logic [16:0]                          in_y,
    input  logic [derivative_width(DIFF_TAPS)-1:0] in_d,
@@ -440,8 +468,8 @@ diff -ruN a/rtl/skew_corr.sv b/rtl/skew_corr.sv
    end
  
 diff -ruN a/rtl/sogamoso_dfe.sv b/rtl/sogamoso_dfe.sv
---- a/rtl/sogamoso_dfe.sv	2026-12-24 01:21:30.843973479 +0000
-+++ b/rtl/sogamoso_dfe.sv	2026-12-24 01:21:30.866761222 +0000
+--- a/rtl/sogamoso_dfe.sv	2026-12-25 04:45:35.645564994 +0000
++++ b/rtl/sogamoso_dfe.sv	2026-12-25 04:45:35.654345679 +0000
 @@ -233,6 +233,20 @@
    logic [4*12-1:0]  skew_side_a;
    logic [4*12-1:0]  skew_side_b;
