@@ -637,12 +637,23 @@ most 80 ps. Offsets are counted from the mean arrival of the unscheduled flops.
    * - pending updates
      - 0
      - local loop with the table read
+   * - skew coefficients (``SKEW``)
+     - 0
+     - each coefficient takes itself plus the step, saturated, in one cycle
+   * - estimator sequence (window and wait timers, window count, decision step, segment pointer
+       and state of each converter, and the table init counter)
+     - 0
+     - one-cycle increments and state updates through their own bits
 
-The schedule is kept in ``constraints/skew_schedule.txt``, which the clock-tree step applies and
-the clock-tree check compares with the routed arrivals (20 ps tolerance). The register groups at 0
-are ordinary sinks of the tree, so they only need to stay inside the common skew. The estimator's
-other registers (sign decisions, coefficients, timers) are not loops of one cycle and count among
-the unscheduled flops.
+The schedule is kept in ``constraints/skew_schedule.txt`` for release 1.0 and in
+``eco/eco1/skew_schedule.txt`` for release 1.1, which adds the last two groups. The clock-tree step
+applies it and the clock-tree check compares it with the routed arrivals (20 ps tolerance). The
+register groups at 0 are ordinary sinks of the tree. The release's tree left the two added groups
+up to 23 ps early, so the ECO's Vt step moves the leaf buffer of every member that lies more than
+12 ps off its offset by one threshold-voltage step (SLVT, LVT, RVT), which keeps its footprint and
+wires. The estimator's other registers hold their value, take a flag into their own bit alone, or
+take no term of their own, so no offset between two of them falls inside a one-cycle loop, and
+they count among the unscheduled flops.
 
 We build the tree as follows:
 

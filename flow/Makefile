@@ -178,7 +178,7 @@ handoff-files: $(RESULTS_DIR)/6_final.odb
 	cp $(RESULTS_DIR)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS_DIR)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
 	cp $(RESULTS_DIR)/scan_chains.txt $(HANDOFF_DIR)/
-	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/constraints/skew_schedule.txt $(HANDOFF_DIR)/
+	cp $(PROJECT_DIR)/constraints/func.sdc $(PROJECT_DIR)/constraints/shift.sdc $(SKEW_SCHEDULE) $(HANDOFF_DIR)/
 	# The schedule's measured arrivals come from the clock-tree check, which must have run.
 	cp $(REPORTS_DIR)/clock_tree.rpt $(HANDOFF_DIR)/skew_schedule_arrivals.rpt
 	cp $(REPORTS_DIR)/clock_tree_arrivals.txt $(HANDOFF_DIR)/skew_schedule_arrivals.txt
@@ -348,15 +348,16 @@ eco-route:
 
 # The routed ECO's last setup misses are closed by swaps to SLVT on the failing paths.
 ECO_VT_MARGIN ?= 3
+ECO_SCHEDULE_BAND ?= 12
 .PHONY: eco-vt
 eco-vt:
 	$(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_5_eco_extract.log \
 	    $(FLOW_DIR)/scripts/eco_extract.tcl > /dev/null
-	ECO_VT_MARGIN=$(ECO_VT_MARGIN) $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_5_eco_vt.log \
+	ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_SCHEDULE_BAND=$(ECO_SCHEDULE_BAND) $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_5_eco_vt.log \
 	    $(FLOW_DIR)/scripts/eco_vt.tcl > /dev/null
-	{ echo "# Written by the eco-vt step of flow/Makefile: the leaf buffers swapped to SLVT, which the"; \
+	{ echo "# Written by the eco-vt step of flow/Makefile: the leaf buffers swapped to another Vt, which the"; \
 	  echo "# [frozen] table lists."; \
-	  sed -n 's/.*FLW-0974\] ECO: .* so \([^ ]*\) is now .*/\1/p' $(LOG_DIR)/5_5_eco_vt.log | sort; \
+	  sed -n 's/.*FLW-097[46]\] ECO: .* so \([^ ]*\) is now .*/\1/p' $(LOG_DIR)/5_5_eco_vt.log | sort; \
 	} > $(REPORTS_DIR)/clock_leaves.txt
 	cmp -s $(REPORTS_DIR)/clock_leaves.txt $(PROJECT_DIR)/eco/$(FLOW_VARIANT)/clock_leaves.txt || \
 	    echo "eco-vt: the swapped leaf buffers differ from eco/$(FLOW_VARIANT)/clock_leaves.txt"

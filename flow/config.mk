@@ -63,7 +63,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/report_place.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_schedule.tcl
-export SKEW_SCHEDULE = $(PROJECT_DIR)/constraints/skew_schedule.txt
+# An ECO keeps its own schedule where it adds groups to the release's.
+export SKEW_SCHEDULE = $(or $(wildcard $(PROJECT_DIR)/eco/$(FLOW_VARIANT)/skew_schedule.txt),$(PROJECT_DIR)/constraints/skew_schedule.txt)
 export FLOW_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10

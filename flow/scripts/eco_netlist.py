@@ -708,7 +708,7 @@ def main():
                         help="gate levels by which a reused routed net may be deeper than the patched one")
     parser.add_argument("--frozen", help="sign-off [frozen] table to write")
     parser.add_argument("--start", help="start database named in the [frozen] table")
-    parser.add_argument("--clock-leaves", help="leaf buffers that the SLVT step swaps, for the [frozen] table")
+    parser.add_argument("--clock-leaves", help="leaf buffers that the Vt step swaps, for the [frozen] table")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -975,8 +975,10 @@ def main():
             "]",
             f'reason = "{len(removed)} gates of the release lose their loads to the patch and are removed, '
             f'and {len(new_registers)} new registers join the cfg_clk and core_clk trees'
-            + (f', so that {len(leaves)} leaf buffers of core_clk carry more sinks than any leaf of the release '
-               'and take the SLVT flavour of their footprint for the clock slew limit' if leaves else '') + '"',
+            + (f', and {len(leaves)} leaf buffers of core_clk take another Vt flavour of their footprint, '
+               'for the clock slew limit where the new registers loaded a leaf past any leaf of the release, '
+               'and to bring the members of the schedule groups that the ECO adds onto their offsets'
+               if leaves else '') + '"',
         ]
         with open(args.frozen, "w") as handle:
             handle.write("\n".join(lines) + "\n")

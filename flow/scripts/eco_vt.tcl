@@ -44,6 +44,7 @@ foreach net [$block getNets] {
     lappend leaves [list $net $driver $sinks]
 }
 set faster_leaves 0
+set slew_leaves [dict create]
 foreach leaf $leaves {
     lassign $leaf net driver sinks
     if {$sinks <= $fullest || $driver eq ""} {
@@ -53,10 +54,122 @@ foreach leaf $leaves {
         continue
     }
     $driver swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+    dict set slew_leaves [$driver getName] 1
     utl::info FLW 974 "ECO: [$net getName] has $sinks sinks, so [$driver getName] is now ${base}_ASAP7_75t_SL."
     incr faster_leaves
 }
 utl::info FLW 975 "ECO: $faster_leaves leaf buffers swapped to SLVT, the release's fullest leaf having $fullest sinks."
+
+# SCHEDULE GROUPS OF THE ECO
+# The ECO's schedule adds groups of released registers that the release's tree left where they
+# were, up to 23 ps early. A leaf buffer that carries a member more than ECO_SCHEDULE_BAND ps off
+# its group's offset moves one Vt step (SLVT, LVT, RVT) towards it, which keeps its footprint and
+# wires. A leaf that the slew rule above made SLVT is left alone.
+set schedule {}
+set file [open $::env(SKEW_SCHEDULE) r]
+while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    regexp {^\s*(\S+)\s+(\S+)\s+(\S+)} $line -> group offset members
+    lappend schedule [list $group $offset [split $members ,]]
+}
+close $file
+
+proc schedule_group {name} {
+    set plain [string map {\\ {}} $name]
+    foreach entry $::schedule {
+        lassign $entry group offset patterns
+        foreach pattern $patterns {
+            if {[string match $pattern $plain]} {
+                return [list $group $offset]
+            }
+        }
+    }
+    return {}
+}
+
+# Deviation of every scheduled register from its offset, counted from the mean arrival of the
+# unscheduled core_clk registers, as the clock-tree check counts it
+proc schedule_deviations {} {
+    set unscheduled {}
+    set scheduled {}
+    foreach pin [all_registers -clock_pins] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set arrival [get_property $pin arrival_max_rise]
+        set entry [schedule_group [$inst getName]]
+        if {[llength $entry]} {
+            lappend scheduled [list $inst {*}$entry $arrival]
+        } else {
+            lappend unscheduled $arrival
+        }
+    }
+    set reference [expr {[tcl::mathop::+ {*}$unscheduled] / double([llength $unscheduled])}]
+    set deviations {}
+    foreach member $scheduled {
+        lassign $member inst group offset arrival
+        lappend deviations [list $inst $group [expr {$arrival - $reference - $offset}]]
+    }
+    return $deviations
+}
+
+set band $::env(ECO_SCHEDULE_BAND)
+set flavours {SL L R}
+for {set round 0} {$round < 3} {incr round} {
+    set moves [dict create]
+    foreach member [schedule_deviations] {
+        lassign $member inst group deviation
+        if {abs($deviation) <= $band} {
+            continue
+        }
+        set driver [[[$inst findITerm CLK] getNet] get1stOutputTerm]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set buffer [$driver getInst]
+        set step [expr {$deviation < 0 ? 1 : -1}]
+        if {[dict exists $moves $buffer] && [dict get $moves $buffer] != $step} {
+            utl::warn FLW 978 "ECO: [$buffer getName] carries members off their offsets on both sides."
+            dict set moves $buffer 0
+            continue
+        }
+        dict set moves $buffer $step
+    }
+    set moved 0
+    dict for {buffer step} $moves {
+        set name [[$buffer getMaster] getName]
+        if {$step == 0 || [dict exists $slew_leaves [$buffer getName]]
+            || ![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base flavour]} {
+            continue
+        }
+        set index [expr {[lsearch -exact $flavours $flavour] + $step}]
+        if {$index < 0 || $index >= [llength $flavours]} {
+            continue
+        }
+        set master ${base}_ASAP7_75t_[lindex $flavours $index]
+        $buffer swapMaster [$db findMaster $master]
+        utl::info FLW 976 "ECO: [[[$buffer findITerm Y] getNet] getName] carries scheduled registers off their offset, so [$buffer getName] is now $master."
+        incr moved
+    }
+    utl::info FLW 977 "ECO: schedule round $round, $moved leaf buffers moved one Vt step."
+    if {!$moved} {
+        break
+    }
+}
+set worst [dict create]
+foreach member [schedule_deviations] {
+    lassign $member inst group deviation
+    if {![dict exists $worst $group] || abs($deviation) > abs([dict get $worst $group])} {
+        dict set worst $group $deviation
+    }
+}
+dict for {group deviation} $worst {
+    utl::info FLW 979 [format "ECO: schedule group %s, worst member %+.1f ps from its offset." $group $deviation]
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
