@@ -242,21 +242,24 @@ another one's data (see the interface note).
      - effect
      - afterwards
    * - ``core_rst_n``
-     - Read side idle, pipelines and estimator cleared, registers at their reset values, ``hist_valid`` low. The tables, the snapshot RAMs, the pairing and the write sides are kept. A register request waits and is served after the reset, so a write in progress is done twice.
+     - Read side idle, pipelines and estimator cleared, registers at their reset values, ``hist_valid`` low. Both snapshot buffers are emptied, and their RAM contents are kept but cannot be read. The tables, the pairing and the write sides are kept. A register request waits and is served after the reset, so a write in progress is done twice.
      - ``hist_valid`` returns by itself once both write pointers advance. The registers must be written again (step 4 below), and the tables need no init.
    * - ``adc_a_rst_n`` or ``adc_b_rst_n``
      - That write side stops and re-arms. The pairing is lost, the core stops reading and ``hist_valid`` falls within six core cycles.
      - ``hist_valid`` stays low until both converters are reset together (step 2 below).
    * - ``cfg_rst_n``
      - The ``cfg_clk`` side of the handshake returns to idle. The core finishes an access it has begun, and no ``cfg_ack`` is given for it. Requests made during the reset are ignored.
-     - The fabric waits at least 8 ``cfg_clk`` cycles after the release before its first request.
+     - The fabric raises its first request no earlier than the second ``cfg_clk`` cycle after ``cfg_rst_n`` rises (see Register port in the interface note).
 
 After a converter reset is released, the converter must hold ``adc_x_valid`` low for at least 8
 cycles of its clock. The block's converter-side reset ends 4 to 5 cycles after the release,
 and the write side then waits for a low ``adc_x_valid``, so the first valid word after that is
 word 0. Both converters must raise valid on the same sample word after a joint reset, and once
-started each sends a valid word every cycle. A gap in valid, a stopped converter clock or a reset
-of one converter alone unpairs the streams, and only a joint converter reset pairs them again.
+started each sends a valid word every cycle. A reset of one converter alone unpairs the streams.
+The block flags a gap in valid or a stopped converter clock only when a FIFO's fill leaves 1 to 5
+words (``FIFO_ERR``) or a frame bit stops alternating (``STREAM_ERR``). A gap of two words trips
+neither check, so the streams run on misaligned while ``PAIRED`` and ``RUNNING`` stay set. Only a
+joint converter reset realigns the streams, and after a stream error a core reset is needed as well.
 
 We bring a copy up as follows:
 

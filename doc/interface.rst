@@ -114,9 +114,16 @@ Data is valid 80 to 400 ps after the rising edge of the forwarded clock at the p
 converter reset is released, the converter holds ``adc_x_valid`` low for at least 8 cycles of its
 clock, then sends valid words. The block's own converter-side reset ends 4 to 5 cycles after the
 release, and the write side then waits for a low ``adc_x_valid``, so the first valid word after that
-is word 0 however the two reset synchronizers resolve. After a joint reset both converters must raise valid on the same sample word, and
-word ``m`` of A is then paired with word ``m`` of B. Once started, a converter sends a valid word every
-cycle. A gap in valid, a stopped clock or a lone converter reset underflows or unpairs the FIFOs.
+is word 0 however the two reset synchronizers resolve. After a joint reset both converters must raise
+valid on the same sample word, and their first valid words must reach the block within 2 cycles of
+each other. Word ``m`` of A is then paired with word ``m`` of B. Once started, a converter sends a valid
+word every cycle.
+
+A lone converter reset unpairs the streams. A gap in valid or a stopped clock is reported only when
+it trips one of the read side's checks. ``FIFO_ERR`` is set when a FIFO's fill leaves 1 to 5 words, as
+after a stopped clock, and ``STREAM_ERR`` when a frame bit fails to alternate, as after one skipped
+word. Other gaps, such as two skipped words, leave the streams misaligned with ``PAIRED`` and
+``RUNNING`` set until a joint converter reset.
 
 Histogram interface
 -------------------
@@ -124,9 +131,10 @@ Histogram interface
 ``hist_valid`` is high on every cycle that carries four fused samples. It is low after reset, while
 the streams are not paired (``STATUS.PAIRED`` = 0), after a stream error and while either converter is
 in reset. Once running, ``hist_valid`` stays high every cycle at 4.5 GS/s. ``hist_data`` holds its
-last value while ``hist_valid`` is low. When the core sees the pairing lost, a converter reset or a
-stream error, ``hist_valid`` falls within six core
-cycles. After a joint converter reset the read side starts again without a core reset.
+last value while ``hist_valid`` is low, except at the edge at which a core reset takes effect, where
+``hist_valid`` falls while ``hist_data`` still takes one more word. When the core sees the pairing
+lost, a converter reset or a stream error, ``hist_valid`` falls within six core cycles. After a joint
+converter reset the read side starts again without a core reset.
 
 Register port
 -------------
@@ -141,10 +149,36 @@ The port is a four-phase handshake on ``cfg_clk``:
    least one cycle before the next request (DR-10). A request still high after ``cfg_ack`` is not a
    second request.
 
-An access takes about 8 ``cfg_clk`` cycles at the nominal clocks, and more for a table access while
-the lanes are busy (at most 3 core cycles to a free slot). The two clocks may have any ratio, as long
-as both run. The handshake waits on each side's synchronized levels only, so a slower core clock
-lengthens the access by about six core cycles and changes nothing else.
+The two clocks may have any ratio, as long as both run. The handshake waits on each side's
+synchronized levels only, so a slower core clock lengthens the access and changes nothing else. A
+table access also waits for the table's free slot, at most 3 core cycles while the lanes run (see
+Table init for the exception). The port takes a request only after it has seen the core's ``done``
+of the previous access fall, so a request raised as early as the handshake allows can wait one more
+``cfg_clk`` cycle at the nominal clocks, and a few core cycles with a slow core clock. The access
+times below count from the ``cfg_clk`` edge that launches ``cfg_req`` to the edge that launches
+``cfg_ack``, with ``cfg_clk`` at 8 ns.
+
+.. list-table:: Access time
+   :header-rows: 1
+
+   * - ``core_clk``
+     - register
+     - table, lanes running
+   * - 0.888 ns
+     - 32 or 40 ns
+     - 32 to 48 ns
+   * - 25 ns
+     - 152 to 240 ns
+     - 200 to 312 ns
+   * - 30 ns
+     - 176 to 288 ns
+     - 240 to 376 ns
+   * - 100 ns
+     - 568 to 888 ns
+     - 824 to 1184 ns
+
+At the nominal clocks an access therefore takes 4 to 6 ``cfg_clk`` cycles. With a slow core clock a
+register access takes up to about 10 core cycles and a table access up to about 12.5.
 
 Assertion of ``cfg_rst_n`` takes effect within 3 ``cfg_clk`` cycles, and release within 5. The fabric
 must hold ``cfg_rst_n`` low for at least 3 ``cfg_clk`` cycles and keep ``cfg_req`` low while it is low.
@@ -169,7 +203,8 @@ answered with the first request's data.
    * - reset
      - outcome
    * - ``cfg_rst_n``
-     - The port drops the request and sends a flush to the core, which ends the access without an
+     - An access acknowledged before the reset takes effect is complete. For an open access the
+       port drops the request and sends a flush to the core, which ends the access without an
        acknowledge. An access that the core had begun is completed there (a write takes place, a
        read has no effect), and one it had not begun is never done. No ``cfg_ack`` is given for it.
        After the release the port accepts no request until the core has seen the flush and its end.
@@ -252,7 +287,7 @@ Reset values apply after a core reset.
      - ``LMS_CFG``
      - RW
      - 0x0114080C
-     - bits 4:0 ``WINDOW_LOG2`` (4 to 20, others clamp), bits 15:8 ``MIN_HITS``, bits 19:16 ``OFS_STEP``, bits 23:20 ``SLOPE_STEP``, bits 27:24 ``SKEW_STEP``
+     - bits 4:0 ``WINDOW_LOG2`` (4 to 20, other values are stored and read back as 4 or 20), bits 15:8 ``MIN_HITS``, bits 19:16 ``OFS_STEP``, bits 23:20 ``SLOPE_STEP``, bits 27:24 ``SKEW_STEP``
    * - 0x000A
      - ``LMS_TIMEOUT``
      - RW
@@ -262,7 +297,7 @@ Reset values apply after a core reset.
      - ``GAIN_CFG``
      - RW
      - 0x00000808
-     - bits 4:0 ``GAIN_SHIFT`` (0 to 16), bits 12:8 ``OFFSET_SHIFT`` (0 to 16)
+     - bits 4:0 ``GAIN_SHIFT`` (0 to 16), bits 12:8 ``OFFSET_SHIFT`` (0 to 16). A larger value reads back as written and acts as 16.
    * - 0x000C
      - ``LMS_STATUS``
      - RO
@@ -296,7 +331,9 @@ Reset values apply after a core reset.
 
 Status bits:
 
-* ``PAIRED``: the pairing flag. It is not changed by a core reset.
+* ``PAIRED``: the pairing flag. It has no reset and is not changed by a core reset, so it is unknown
+  from power-up until both converters have been in reset together with their clocks and ``core_clk``
+  running.
 * ``RUNNING``: the read side has started and ``hist_valid`` is produced.
 * ``STREAM_ERR``: a frame bit failed to alternate since the last core reset.
 * ``FIFO_ERR``: a FIFO overflowed or underflowed since the last core reset. The read side counts
@@ -309,8 +346,10 @@ Table init
 ----------
 
 Writing ``COMMAND`` bit 0 writes the ideal line (offset ``256 * e``, slope 0x800) into all 64 entries
-of all 16 tables through their free slots. It takes about 130 core cycles with the lanes running.
-Estimator postings wait while it runs. A host table write during init is ordered with the init write
+of all 16 tables through their free slots. It takes about 130 core cycles, with the lanes running or
+idle. Estimator postings wait while it runs. A host table read made during an init can wait until the
+init ends, because the init's writes come first in the free slots, and the port's bound of 3 core
+cycles to a free slot does not hold then. A host table write during init is ordered with the init write
 to the same entry by slot priority: both are priority 1, and the host write wins a tie, so the init
 value follows it in a later slot.
 
@@ -340,7 +379,7 @@ Meeting rules
    * - host write and estimator step of one skew coefficient
      - In the same cycle the host value is stored and the step is dropped. Otherwise they apply in cycle order.
    * - host write and accumulator update of ``GAIN_RATIO`` or ``OFFSET_B``
-     - In the same cycle the host value is stored, with the accumulator's lower bits cleared. Otherwise they apply in cycle order.
+     - Every host write stores the host value and clears the accumulator's lower bits. An update in the same cycle is dropped, and otherwise they apply in cycle order.
    * - host table read and lane read
      - The host read waits for the table's free slot and returns the entry as stored at that slot, after any write in an earlier slot.
    * - host table read and estimator write

@@ -120,10 +120,12 @@ The derivative of sample ``n`` uses the corrected samples of the same converter 
      - 2520
      - 24
 
-Samples of cycles without a valid word enter as 0, with their flags clear. This also holds for the
-samples that the ``ALIGN`` shift takes from the cycle before a start. These are the maximally flat central-difference
-differentiators scaled to integers. The shift
+These are the maximally flat central-difference differentiators scaled to integers. The shift
 keeps one skew LSB near 1e-4 of a sample period (0.025 ps at 4.5 GS/s).
+
+Samples of cycles without a valid word enter as 0, with their flags clear. This also holds for the
+samples that the ``ALIGN`` shift takes from the cycle before a start. Their derivative need not be 0,
+and which of the lane's two skew coefficients multiplies it is free.
 
 Skew correction
 ---------------
@@ -162,8 +164,21 @@ gain ratio of 16 makes it a whole output LSB, the same step that B's own resolut
 A sub-ADC that samples late by ``t`` sample periods reads ``y + t * dy/dn``, so its coefficient
 settles near ``t * 2^SKEW_SHIFT / gain``, or 7/8 of that when it is the only late one of its eight,
 because the zero-sum rule holds their mean at 0. On live pulse returns with no test tone, a coefficient
-must come within 50% of that value in 640 estimator windows (80 us at ``WINDOW_LOG2`` = 7) for a lag of
-0.1 sample, and then stay within it.
+must come within 50% of that value in 640 estimator windows for a lag of 0.1 sample, and then stay
+within it. The rule applies to these returns and settings:
+
+* Gaussian pulses of standard deviation 2.5 samples, one in each slot of 32 samples at a uniformly
+  random place in the slot's first half, so at random phase within the interleave period
+* peak heights of ``9000 * u^4`` A codes with ``u`` uniform on 0 to 1, on a baseline of 30 A codes
+  (B sees 1/16 of both), and uniform noise of +-0.6 code on each converter
+* ``WINDOW_LOG2`` = 7, ``SKEW_STEP`` = 8 and ``MIN_HITS`` = 8, with only ``CTRL.SKEW_EN`` set, so that
+  640 windows of 144 core cycles take about 82 us
+
+With the reset value of ``SKEW_STEP`` (1) a coefficient can move at most 160 LSB in 640 windows, far
+short of the band (478 to 1434 for B lagging 0.1 sample). Narrower returns track more slowly. With
+pulses 2.5 samples wide at half height, B's coefficient reaches only a quarter to a half of the value
+in 640 windows, in the RTL and in the reference model alike, and comes near the value after about
+3,000 windows.
 
 Fusion
 ------
@@ -208,10 +223,10 @@ carry a product.
 
 Both rules come from the live returns of B. The two-point error carries each pulse's curvature,
 which on B's small codes outweighs a lag's share, and samples on the baseline add to the count's
-spread but not to its mean. The cubic residual of a pulse 2.5 samples wide is a small fraction of
-the two-point one. With B sub-ADC 5 lagging 0.1 sample and its coefficient at half the expected
-value, the two rules raise the late sub-ADC's count above the others' mean by 1.7 times the
-count's spread in a window, against 0.1 times with the two-point error on every sample. A step
+spread but not to its mean. The cubic residual of a pulse of standard deviation 2.5 samples is a
+small fraction of the two-point one. With B sub-ADC 5 lagging 0.1 sample and its coefficient at half
+the expected value, the two rules raise the late sub-ADC's count above the others' mean by 1.7 times
+the count's spread in a window, against 0.1 times with the two-point error on every sample. A step
 moves the neighbours' coefficients as well, and while the late coefficient climbs through the
 band's lower edge, the count's lead in one window falls to about 0.9 of its spread, so a decision
 every window or every second window still stepped back out of the band in some scenes (design
@@ -225,8 +240,10 @@ responds weakly to skew spread smoothly over neighbouring sub-ADCs (design revie
 Windows and counts
 ~~~~~~~~~~~~~~~~~~
 
-Each converter has one segment pointer (0 to 63) and runs fixed-time windows of
-``2^WINDOW_LOG2`` core cycles. During a window, for each of its eight sub-ADCs ``s``:
+Each converter has one segment pointer (0 to 63) and runs fixed-time windows. A window counts for
+``2^WINDOW_LOG2`` core cycles, and its decision and posting take 16 more, so while no update waits a
+window starts every ``2^WINDOW_LOG2 + 16`` core cycles (144 at ``WINDOW_LOG2`` = 7). During a window,
+for each of its eight sub-ADCs ``s``:
 
 * ``hits[s]``: counted samples of ``s`` in the pointer's segment;
 * ``ofs[s]``: sum of ``sign(e)`` over those samples;
@@ -447,7 +464,7 @@ enable includes its domain's reset (DR-6).
    * - reset
      - effect
    * - ``core_rst_n``
-     - read side idle, pipelines and estimator cleared, registers to their reset values, ``hist_valid`` low; tables and snapshot RAMs keep their contents; ``paired`` and the write sides are untouched; a pending register request waits
+     - read side idle, pipelines and estimator cleared, registers to their reset values, ``hist_valid`` low; both snapshot buffers emptied, their RAM contents kept but not readable; tables keep their contents; ``paired`` and the write sides are untouched; a pending register request waits
    * - ``adc_a_rst_n`` or ``adc_b_rst_n``
      - that write side stops and re-arms; the core stops reading and drops ``hist_valid``; ``paired`` follows the pairing rule
    * - ``cfg_rst_n``
@@ -748,8 +765,9 @@ unchanged.
   are added in the following cycle. The sign comes from a prefix adder that keeps only the top bit,
   and the zero test compares ``a ^ b`` with ``(a | b) << 1``, so it needs no carry chain. The skew
   counts therefore take the same samples one cycle after the table counts, and the decision
-  sequence starts with an idle cycle for the last of them, which moves every posting one cycle
-  later. ``skew_corr`` sends the gate in place of ``d != 0``.
+  sequence starts with two idle cycles, in which the last word's table counts and then its skew
+  counts land, so a window counts all its words and every posting moves two cycles later.
+  ``skew_corr`` sends the gate in place of ``d != 0``.
 
 We keep the patched RTL and bench as patches in ``eco/``, applied by make to a copy under
 ``build/eco1/``. The netlist change is found by synthesizing the patched copy with the release's
