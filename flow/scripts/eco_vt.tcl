@@ -117,8 +117,23 @@ proc schedule_deviations {} {
     return $deviations
 }
 
+proc report_schedule {when} {
+    set worst [dict create]
+    foreach member [schedule_deviations] {
+        lassign $member inst group deviation
+        if {![dict exists $worst $group] || abs($deviation) > abs([dict get $worst $group])} {
+            dict set worst $group $deviation
+        }
+    }
+    dict for {group deviation} $worst {
+        utl::info FLW 979 [format "ECO: schedule group %s %s, worst member %+.1f ps from its offset." $group $when $deviation]
+    }
+}
+
+report_schedule before
 set band $::env(ECO_SCHEDULE_BAND)
 set flavours {SL L R}
+set moved_before [dict create]
 for {set round 0} {$round < 3} {incr round} {
     set moves [dict create]
     foreach member [schedule_deviations] {
@@ -126,15 +141,22 @@ for {set round 0} {$round < 3} {incr round} {
         if {abs($deviation) <= $band} {
             continue
         }
-        set driver [[[$inst findITerm CLK] getNet] get1stOutputTerm]
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+            utl::warn FLW 978 "ECO: [$inst getName] is [format %+.1f $deviation] ps off its offset and has no leaf to move."
+            continue
+        }
+        set driver [[$clock_pin getNet] getFirstOutput]
         if {$driver eq "NULL"} {
             continue
         }
         set buffer [$driver getInst]
         set step [expr {$deviation < 0 ? 1 : -1}]
-        if {[dict exists $moves $buffer] && [dict get $moves $buffer] != $step} {
-            utl::warn FLW 978 "ECO: [$buffer getName] carries members off their offsets on both sides."
-            dict set moves $buffer 0
+        if {[dict exists $moves $buffer]} {
+            if {[dict get $moves $buffer] != $step} {
+                utl::warn FLW 980 "ECO: [$buffer getName] carries members off their offsets on both sides."
+                dict set moves $buffer 0
+            }
             continue
         }
         dict set moves $buffer $step
@@ -142,7 +164,9 @@ for {set round 0} {$round < 3} {incr round} {
     set moved 0
     dict for {buffer step} $moves {
         set name [[$buffer getMaster] getName]
+        # A buffer moves one way only, so that it cannot swing back and forth.
         if {$step == 0 || [dict exists $slew_leaves [$buffer getName]]
+            || ([dict exists $moved_before $buffer] && [dict get $moved_before $buffer] != $step)
             || ![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base flavour]} {
             continue
         }
@@ -152,6 +176,7 @@ for {set round 0} {$round < 3} {incr round} {
         }
         set master ${base}_ASAP7_75t_[lindex $flavours $index]
         $buffer swapMaster [$db findMaster $master]
+        dict set moved_before $buffer $step
         utl::info FLW 976 "ECO: [[[$buffer findITerm Y] getNet] getName] carries scheduled registers off their offset, so [$buffer getName] is now $master."
         incr moved
     }
@@ -160,16 +185,7 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
 }
-set worst [dict create]
-foreach member [schedule_deviations] {
-    lassign $member inst group deviation
-    if {![dict exists $worst $group] || abs($deviation) > abs([dict get $worst $group])} {
-        dict set worst $group $deviation
-    }
-}
-dict for {group deviation} $worst {
-    utl::info FLW 979 [format "ECO: schedule group %s, worst member %+.1f ps from its offset." $group $deviation]
-}
+report_schedule after
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
