@@ -35,6 +35,7 @@ ci-layout:
 	$(CI_FLOW) check-floorplan-bad
 	$(CI_FLOW) check-cells
 	$(CI_FLOW) check-cells-bad
+	$(CI_FLOW) shift-gates-case
 	tests/reset_x/run.sh $(CI_RESULTS)/1_2_yosys.v
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_RESULTS)/3_place.odb --out build/signoff/ci-early
 

@@ -11,8 +11,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Shift mode: the reset synchronizers are bypassed, so each reset port reaches its domain directly.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode: every scan flop takes SI and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every scan flop takes SI. On silicon scan_en also opens every clock gate, but the
+# gates' SE is left free here, because STA passes no clock edge through an ICG whose SE is held
+# at 1 and the registers behind the gates would then have no clock.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -53,6 +55,12 @@ set_input_delay {*}$cfg_outside -max 4000 [get_ports {scan_in[15]}]
 set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$cfg_outside -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[15]}]
+
+# scan_en is static through a shift, so its paths to the clock gates' SE have no hold check. They
+# keep the functional period as a bound, which the flow times them to.
+set_input_delay {*}$core_outside 0 [get_ports scan_en]
+set_max_delay 888 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # CONVERTER PORTS
 # The functional window, counted from the mean clock arrival, because shift mode has no

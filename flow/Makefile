@@ -32,16 +32,14 @@ $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL)
 $(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL)
 
 # CI
-# Through global placement: check_setup clean, every SDC object found, macros legal and every
-# supply pin connected. The grid is checked on the floorplan. Shift mode is left to signoff's
-# early run, because OpenSTA passes no edge through an ICG whose SE is held at 1 and so reports
-# the gated registers' endpoints as unconstrained.
+# Through global placement, in both modes: check_setup clean, every SDC object found, macros
+# legal and every supply pin connected. The grid is checked on the floorplan.
 .PHONY: ci-flow
 ci-flow: $(RESULTS_DIR)/3_3_place_gp.odb
 	CI_DATABASE=$(RESULTS_DIR)/2_floorplan.odb $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) \
 	    -log $(LOG_DIR)/ci_grid.log $(FLOW_DIR)/scripts/ci_grid.tcl > /dev/null || { grep "^CI " $(LOG_DIR)/ci_grid.log; exit 1; }
 	grep "^CI " $(LOG_DIR)/ci_grid.log
-	for mode in func; do \
+	for mode in func shift; do \
 	    CI_DATABASE=$< CI_SDC=$(PROJECT_DIR)/constraints/$$mode.sdc CI_REPORT=$(REPORTS_DIR)/ci_$$mode.check_setup.rpt \
 	        $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/ci_$$mode.log \
 	        $(FLOW_DIR)/scripts/ci_checks.tcl > /dev/null || { grep "^CI " $(LOG_DIR)/ci_$$mode.log; exit 1; }; \
@@ -436,6 +434,41 @@ handoff-sdc: $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.spef
 	fi; \
 	echo "func ss: a wrong core_clk reference pin changes the port slacks, as it must"; \
 	rm $$stem.bad.*
+	$(MAKE) -f $(PROJECT_DIR)/flow/Makefile handoff-shift-gates
+
+# SHIFT-MODE CLOCK GATES
+# The resolved shift SDC alone on the routed block at FF, with nothing added but propagated
+# clocks. The hold checks at the SI of the first scan flop behind each clock gate, and at the SI
+# that this flop feeds, must each find a path.
+SHIFT_GATES_TOP = $(DESIGN_NAME)
+SHIFT_GATES_NETLIST = $(RESULTS_DIR)/6_final.v
+SHIFT_GATES_SPEF = $(RESULTS_DIR)/6_final.spef
+SHIFT_GATES_SDC = $(RESOLVED_DIR)/$(DESIGN_NAME)_shift_ff.sdc
+SHIFT_GATES_LOG = $(RESOLVED_DIR)/$(DESIGN_NAME)_shift_ff.gates.log
+
+.PHONY: handoff-shift-gates shift-gates-case
+handoff-shift-gates:
+	mkdir -p $(dir $(SHIFT_GATES_LOG))
+	SHIFT_GATES_LIBS="$(FAST_LIB_FILES)" SHIFT_GATES_TOP=$(SHIFT_GATES_TOP) SHIFT_GATES_NETLIST=$(SHIFT_GATES_NETLIST) \
+	SHIFT_GATES_SPEF=$(SHIFT_GATES_SPEF) SHIFT_GATES_SDC=$(SHIFT_GATES_SDC) \
+	    $(OPENSTA_EXE) -no_init -exit -threads 4 $(PROJECT_DIR)/scripts/check_shift_gates.tcl > $(SHIFT_GATES_LOG) 2>&1 \
+	    || { grep "^SHIFT GATES" $(SHIFT_GATES_LOG) || tail $(SHIFT_GATES_LOG); exit 1; }
+	grep "^SHIFT GATES" $(SHIFT_GATES_LOG)
+
+# The same target on the three-cell case of tests/cases. Its SDC in the hand-off's style must
+# pass, and the one that holds the scan_en port must fail for want of a path.
+SHIFT_GATES_CASE = $(MAKE) -f $(PROJECT_DIR)/flow/Makefile handoff-shift-gates SHIFT_GATES_TOP=shift_gate \
+    SHIFT_GATES_NETLIST=$(PROJECT_DIR)/tests/cases/shift_gate.v SHIFT_GATES_SPEF=
+
+shift-gates-case:
+	$(SHIFT_GATES_CASE) SHIFT_GATES_SDC=$(PROJECT_DIR)/tests/cases/shift_gate.sdc \
+	    SHIFT_GATES_LOG=$(WORK_HOME)/cases/shift_gate.log
+	if $(SHIFT_GATES_CASE) SHIFT_GATES_SDC=$(PROJECT_DIR)/tests/cases/shift_gate_port_held.sdc \
+	        SHIFT_GATES_LOG=$(WORK_HOME)/cases/shift_gate_port_held.log; then \
+	    echo "check_shift_gates.tcl passed shift_gate_port_held"; exit 1; \
+	fi; \
+	grep -q "^SHIFT GATES FAIL hold at .* finds no path" $(WORK_HOME)/cases/shift_gate_port_held.log || exit 1; \
+	echo "check_shift_gates.tcl failed on shift_gate_port_held, as it must"
 
 # HOLD VIEWS
 # Hold-only companions of the committed Liberty views, with each clock-to-output arc moved to

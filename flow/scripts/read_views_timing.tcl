@@ -98,9 +98,6 @@ puts "VIEWS: reading $::env(VIEWS_SDC)"
 read_sdc $::env(VIEWS_SDC)
 puts "VIEWS: read done"
 set_propagated_clock [all_clocks]
-if {$::env(VIEWS_MODE) eq "shift" && ![info exists ::env(VIEWS_LIB)]} {
-    source $::env(FLOW_DIR)/scripts/shift_clock_gates.tcl
-}
 
 # BOUNDARY SLACKS
 set slacks [open $::env(VIEWS_SLACKS) w]

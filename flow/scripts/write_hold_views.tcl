@@ -86,9 +86,6 @@ if {[info exists ::env(VIEWS_TOP)]} {
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
-if {$::env(VIEWS_MODE) eq "shift" && ![info exists ::env(VIEWS_TOP)]} {
-    source $::env(FLOW_DIR)/scripts/shift_clock_gates.tcl
-}
 
 # PORT EDGES
 # Outputs: earliest arrival of each edge launched in the port's own clock domain. Inputs: worst

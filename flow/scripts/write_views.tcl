@@ -68,16 +68,12 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # MODE
-# The hand-off SDC is read as the integrator reads it, with scan_en under its mode's case
-# analysis. VIEW_SDC has no input driving cell: write_timing_model would add that cell's delay to
-# every arc from the clock port, and the top would then read the block's hold about 25 ps better
-# than flat timing shows.
+# The hand-off SDC is read as the integrator reads it, with nothing added. VIEW_SDC has no input
+# driving cell: write_timing_model would add that cell's delay to every arc from the clock port,
+# and the top would then read the block's hold about 25 ps better than flat timing shows.
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
-if {$::env(VIEW_MODE) eq "shift"} {
-    source $::env(FLOW_DIR)/scripts/shift_clock_gates.tcl
-}
 
 # BUDGET REFERENCE
 # The SDC's at_mean_arrival budgets count from the mean register clock arrival. The model carries

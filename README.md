@@ -208,7 +208,7 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 
 | command | what it does |
 |---|---|
-| `make ci` | `signoff` lock, design, bench, coverage and mutants, and the ECO configuration's lock, design and bench on its patched copy; the flow through placement with its CI checks, the floorplan and cell-mix checks, the four-state reset simulation and `signoff --early`; model tests and unit benches |
+| `make ci` | `signoff` lock, design, bench, coverage and mutants, and the ECO configuration's lock, design and bench on its patched copy; the flow through placement with its CI checks in both modes, the floorplan and cell-mix checks, the shift-mode clock-gate case, the four-state reset simulation and `signoff --early`; model tests and unit benches |
 | `make bench` | the top-level bench, every run |
 | `make units` | unit benches |
 | `make model-test` | reference model studies |
@@ -220,7 +220,8 @@ command, OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), OpenROAD, 
 | `make handoff` | GDS, abstract LEF, a Liberty view for each mode at SS and FF (one session each, from the mode's SDC without its input driving cell), netlist, SPEF, both SDCs, the skew schedule and the clock-tree check's table of its arrivals, in `build/handoff`. The LEF and the Liberty views name the run whose database they come from (`VIEWS_RUN` in flow/Makefile), and `signoff` compares them with the committed copies in views/. `make -f flow/Makefile views-record` copies new views and the arrival table into views/, and `views-read` reads the committed views back and compares their boundary slacks with flat timing |
 | `make signoff` | the release flow to GDS and its views, ECO 1 on its final database (`make eco`) and the ECO's views, `signoff` on both configurations side by side (6 jobs each, figures recorded), the own checks of each (`make own-checks`, `make eco-own-checks`) and the other hand-off files of both, with the ECO's resolved SDCs |
 | `make eco`, `make eco-bench`, `make eco-units` | the ECO's patched copy of rtl/ and tb/ under `build/eco1/src`, its synthesis, netlist patch and database; the top-level bench and the unit benches on that copy |
-| `make -f flow/Makefile FLOW_VARIANT=eco1 handoff-sdc` | one SDC for each mode and corner with each port budget's reference pin named, so that any STA reads it, and a check that flat timing gives the same port slacks under it as under the project's SDC |
+| `make -f flow/Makefile FLOW_VARIANT=eco1 handoff-sdc` | one SDC for each mode and corner with each port budget's reference pin named, so that any STA reads it, and a check that flat timing gives the same port slacks under it as under the project's SDC; it ends with `handoff-shift-gates` |
+| `make -f flow/Makefile FLOW_VARIANT=eco1 handoff-shift-gates` | the resolved shift SDC alone on the routed netlist and SPEF at FF: the hold checks at the SI of a scan flop behind each clock gate, and at the SI that it feeds, must find a path. `shift-gates-case` runs it on the three-cell case of tests/cases, where the SDC that holds the `scan_en` port must fail |
 | `make -f flow/Makefile FLOW_VARIANT=eco1 views-hold`, `views-read-hold` | hold-only Liberty views written from flat timing of the routed netlist, and their comparison with flat timing (within 0.1 ps, or more pessimistic) |
 | `make -f flow/Makefile pdn-trial` | the grid of `flow/scripts/pdn.tcl` rebuilt on the final database and one rail's static drop solved, with the last sign-off run's instance power; for comparing grids, not a sign-off figure |
 | `scripts/skew_live_seeds.sh ROOT FIRST LAST` | `test=skew_live` of the bench built under ROOT (for the ECO, `build/eco1/src` after `make eco-bench`) for both converters over a range of seeds, with the passes counted |
