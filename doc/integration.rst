@@ -552,6 +552,15 @@ column is taken from ``constraints/shift.sdc`` and the shift entries of
 ``signoff/sogamoso_dfe.toml``. The crossings between domains keep their functional bound of
 888 ps.
 
+The shift SDC holds ``scan_mode`` at 1 and the SE pin of every scan flop (SDFH, found by
+``ref_name``) at 1, but leaves the ``scan_en`` port and the clock gates' SE free. STA passes no clock
+edge through an ICG whose SE is held at 1, so holding the port would leave the 1,471 registers
+behind the four clock gates without a clock, and their chain hops untimed. The paths from
+``scan_en`` to the gates carry the functional bound of 888 ps and no hold check, because the port is
+static through a shift. The SoC should time the block flat with this SDC as written.
+``handoff-shift-gates`` (run by ``handoff-sdc``) times the routed block under the resolved shift SDC
+alone and fails if the hold check at the SI of a flop behind a gate finds no path.
+
 Views
 -----
 
