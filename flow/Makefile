@@ -137,8 +137,8 @@ VARIANT = $(or $(FLOW_VARIANT),base)
 VARIANT_FOLDER = $(if $(filter base,$(VARIANT)),,/$(VARIANT))
 HANDOFF_DIR = $(PROJECT_DIR)/build/handoff$(VARIANT_FOLDER)
 VIEWS_DIR = $(PROJECT_DIR)/views$(VARIANT_FOLDER)
-VIEWS_RUN_base = 022
-VIEWS_RUN_eco1 = 033
+VIEWS_RUN_base = 034
+VIEWS_RUN_eco1 = 035
 VIEWS_RUN = $(VIEWS_RUN_$(VARIANT))
 VIEW_RUN = run $(VIEWS_RUN)'s database
 
