@@ -318,7 +318,10 @@ Gain ratio and B offset
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A pair is in the overlap window when neither over-range flag is set, neither code is 0 or 1023,
-and ``OVL_LO <= zA >>> 4 < KNEE_LO``. Its error is ``e = zA - sB``. Pairs at or above ``OVL_MID`` are
+and ``OVL_LO <= zA >>> 4 < KNEE_LO``. Its error is ``e = zA - sB``. A sample that ``ALIGN`` takes
+from the cycle before a start has no code, so it carries no edge mark. With ``ALIGN`` > 0 the first
+pairs after a start can therefore enter the window with a zero B sample and push each accumulator
+by at most ``ALIGN`` steps. Pairs at or above ``OVL_MID`` are
 high-level pairs, the others low-level pairs. Two one-cycle accumulators run on the four slices::
 
     ratio_acc  += (sum of sign(e) over high-level pairs) << GAIN_SHIFT     (32 bits, ratio = bits 31:16)

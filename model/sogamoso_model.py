@@ -566,8 +566,9 @@ def run(stream_a, stream_b, settings, state_a=None, state_b=None):
     delay_a, delay_b = align_delays(settings.align)
     za = delayed(result_a.z, delay_a)
     zb = delayed(result_b.z, delay_b)
-    code_a = delayed(stream_a.code.astype(np.int64), delay_a)
-    code_b = delayed(stream_b.code.astype(np.int64), delay_b)
+    # A sample from before the start has no edge mark, which code 1 gives it.
+    code_a = delayed(stream_a.code.astype(np.int64), delay_a, 1)
+    code_b = delayed(stream_b.code.astype(np.int64), delay_b, 1)
     over_a = delayed(stream_a.over_range, delay_a, False)
     over_b = delayed(stream_b.over_range, delay_b, False)
 
