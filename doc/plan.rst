@@ -668,10 +668,11 @@ most 80 ps. Offsets are counted from the mean arrival of the unscheduled flops.
 The schedule is kept in ``constraints/skew_schedule.txt`` for release 1.0 and in
 ``eco/eco1/skew_schedule.txt`` for release 1.1, which adds the last two groups. The clock-tree step
 applies it and the clock-tree check compares it with the routed arrivals (20 ps tolerance). The
-register groups at 0 are ordinary sinks of the tree. The release's tree left the two added groups
-up to 23 ps early, so the ECO's Vt step moves the leaf buffer of every member that lies more than
-12 ps off its offset by one threshold-voltage step (SLVT, LVT, RVT), which keeps its footprint and
-wires. The estimator's other registers hold their value, take a flag into their own bit alone, or
+register groups at 0 are ordinary sinks of the tree. The release's tree was built without the two
+added groups, and its routed arrivals put them within 12 ps of 0 (run 034). The ECO moves registers
+onto other leaves, so its Vt step moves the leaf buffer of every member of any group that lies
+more than 12 ps off its offset by one threshold-voltage step (SLVT, LVT, RVT), which keeps its
+footprint and wires. The estimator's other registers hold their value, take a flag into their own bit alone, or
 take no term of their own, so no offset between two of them falls inside a one-cycle loop, and
 they count among the unscheduled flops.
 

@@ -61,8 +61,8 @@ foreach leaf $leaves {
 utl::info FLW 975 "ECO: $faster_leaves leaf buffers swapped to SLVT, the release's fullest leaf having $fullest sinks."
 
 # SCHEDULE GROUPS OF THE ECO
-# The ECO's schedule adds groups of released registers that the release's tree left where they
-# were, up to 23 ps early. A leaf buffer that carries a member more than ECO_SCHEDULE_BAND ps off
+# The ECO's schedule adds groups of released registers, for which the release's tree was not
+# built, and the ECO's new registers load its leaves. A leaf buffer that carries a member more than ECO_SCHEDULE_BAND ps off
 # its group's offset moves one Vt step (SLVT, LVT, RVT) towards it, which keeps its footprint and
 # wires. A leaf that the slew rule above made SLVT is left alone.
 set schedule {}
