@@ -344,11 +344,14 @@ eco-route:
 	done; \
 	exit 1
 
-# The routed ECO's last setup misses are closed by swaps to SLVT on the failing paths.
+# The routed ECO is filled, and its last setup misses are closed by swaps to SLVT on the failing
+# paths. The step starts from the routed database each time, so it can be run again.
 ECO_VT_MARGIN ?= 3
 ECO_SCHEDULE_BAND ?= 12
 .PHONY: eco-vt
 eco-vt:
+	$(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_5_eco_fill.log \
+	    $(FLOW_DIR)/scripts/eco_fill.tcl > /dev/null
 	$(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_5_eco_extract.log \
 	    $(FLOW_DIR)/scripts/eco_extract.tcl > /dev/null
 	ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_SCHEDULE_BAND=$(ECO_SCHEDULE_BAND) $(OPENROAD_EXE) -no_init -exit -threads $(NUM_CORES) -log $(LOG_DIR)/5_5_eco_vt.log \

@@ -27,14 +27,10 @@ if {![design_is_routed]} {
     utl::error FLW 965 "ECO: the design has unrouted nets."
 }
 
-# FILL AND OUTPUT
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
+# OUTPUT
 set handle [open $::env(REPORTS_DIR)/eco_nets.txt a]
 puts $handle [join $rerouted "\n"]
 close $handle
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach stage {5_route 6_1_fill 6_final} {
     file copy -force $::env(RESULTS_DIR)/$::env(ECO_BASE)/6_final.sdc $::env(RESULTS_DIR)/$stage.sdc
 }

@@ -222,6 +222,24 @@ for {set round 0} {$round < 20} {incr round} {
         dict set swapped [$inst getName] "$name ${base}_ASAP7_75t_SL"
         incr changed
     }
+    # A path whose data cells are all SLVT gets a faster launching register.
+    if {!$changed} {
+        foreach path $paths {
+            set start [get_property [lindex [get_property $path points] 0] pin]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+            set name [[$inst getMaster] getName]
+            if {![[$inst getMaster] isSequential] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} {
+                continue
+            }
+            set faster [$db findMaster ${base}_ASAP7_75t_SL]
+            if {$faster eq "NULL" || [dict exists $swapped [$inst getName]]} {
+                continue
+            }
+            $inst swapMaster $faster
+            dict set swapped [$inst getName] "$name ${base}_ASAP7_75t_SL"
+            incr changed
+        }
+    }
     utl::info FLW 970 "ECO: round $round, [llength $paths] endpoints under $margin ps, $changed cells swapped to SLVT."
     if {!$changed} {
         break
