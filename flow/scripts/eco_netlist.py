@@ -977,7 +977,7 @@ def main():
             f'and {len(new_registers)} new registers join the cfg_clk and core_clk trees'
             + (f', and {len(leaves)} leaf buffers of core_clk take another Vt flavour of their footprint, '
                'for the clock slew limit where the new registers loaded a leaf past any leaf of the release, '
-               'and to bring the members of the schedule groups that the ECO adds onto their offsets'
+               "and to bring the members of the skew schedule's groups within 12 ps of their offsets"
                if leaves else '') + '"',
         ]
         with open(args.frozen, "w") as handle:
