@@ -347,6 +347,26 @@ in ns. A dash means the run did not reach the stage that gives the figure.
      - 0
      - 11,746
      - 033-eco1-patch-proof.rst
+   * - 034
+     - 780624c, views and sign-off at this change
+     - release rebuilt from an empty build folder on a new machine, equal to run 022's database; the shift SDC holds the scan flops' SE pins and leaves the clock gates' SE free, so the shift views gain a ``scan_en`` arc; ``SIGNOFF PASS sogamoso_dfe: 29 passed``
+     - +0.0016
+     - 0.0
+     - +0.0047
+     - 0
+     - 0
+     - 10,645
+     - 034-release-rebuild.rst
+   * - 035
+     - 780624c to this change
+     - ECO 1 revised on run 034's database: flags of cycles without a valid word cleared before fusion, windows count all their words, skew coefficients and estimator sequence in the schedule; routed clean in 8 iterations; ``SIGNOFF PASS sogamoso_dfe_eco1: 30 passed``; own floorplan check fails on starting utilization (55.61%)
+     - +0.0034
+     - 0.0
+     - +0.0049
+     - 0
+     - 0
+     - 11,905
+     - 035-eco1-revision.rst
 
 Runs 002 to 005 used a development netlist with the RTL's ports and macro names (49,354 cells),
 before the RTL could be synthesized. Placement timing has ideal clocks, with the table RAMs at
