@@ -8,7 +8,7 @@ A background sign-error LMS estimator keeps the 16 tables, 16 skew coefficients,
 B's offset up to date from live returns. The block is one flat level, `sogamoso_dfe`, in ASAP7 at
 1.125 GHz, with 16 table RAMs and two snapshot RAMs.
 
-![Routed block after ECO 1, run 033, the ECO's cells in magenta](runs/033-eco1.png)
+![Routed block after ECO 1, run 035, the ECO's cells in magenta](runs/035-eco1.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is
@@ -23,89 +23,68 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 | 1.1, first build | release 1.0 with the register-port flush of ECO 1 | 8779af1 | 024 | `SIGNOFF FAIL sogamoso_dfe_eco1: 23 passed; failed: coverage, mutants, gatesim, goals; open: bench` | no, replaced |
 | 1.1, second build | release 1.0 with ECO 1 (eco/eco1): the register-port flush and the skew correction's rounding term | c8b6f61 | 027 | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF FAIL sogamoso_dfe_eco1: 25 passed; failed: routing, drc, lvs, goals` | no, replaced |
 | 1.1, third build | the same ECO, with its wire patches kept | 4287cf7; database of ca805a1 | 027 for the release, 028 for the ECO | `SIGNOFF PASS sogamoso_dfe: 28 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 29 passed`; `make eco-bench` fails its listed skew runs | no, replaced |
-| 1.1 | ECO 1 with the skew statistic of the design review's ECO-15 to ECO-17 (eco/eco1) on release 1.0's database | b8f6b95 for the database, this commit for its views and records | 030 for the release, 033 for the ECO | `SIGNOFF PASS sogamoso_dfe: 29 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 30 passed`; `make eco-own-checks` fails `check-final` on starting utilization (55.67%, listed); every other own check passes | no |
+| 1.1, fourth build | ECO 1 with the skew statistic of the design review's ECO-15 to ECO-17 (eco/eco1) on release 1.0's database | b8f6b95 for the database, this commit for its views and records | 030 for the release, 033 for the ECO | `SIGNOFF PASS sogamoso_dfe: 29 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 30 passed`; `make eco-own-checks` fails `check-final` on starting utilization (55.67%, listed); every other own check passes | no, replaced |
+| 1.1 | ECO 1 as above, with the flags of cycles without a valid word cleared before fusion, windows that count all their words, and the skew coefficients and the estimator's sequence registers in the skew schedule; the shift SDC clocks the registers behind the clock gates | 209e12a for the databases, this commit for the views and records | 034 for the release, 035 for the ECO | `SIGNOFF PASS sogamoso_dfe: 29 passed`; `SIGNOFF PASS sogamoso_dfe_eco1: 30 passed`; `make eco-own-checks` fails `check-final` on starting utilization (55.61%, listed); every other own check passes | no |
 
 A clone carries no tags, so the releases are named here by commit. The block is signed off only
-when the ECO configuration gives SIGNOFF PASS and every own check passes on it. Release 1.1 as built
-in run 028 passed sign-off in both configurations, but its own bench failed the skew runs of both
-converters at some seeds. ECO 1 was then revised: the skew fields take a cubic residual error, a
-derivative gate and a decision on four windows (doc/plan.rst, Background estimation), and the
-ECO's bench passes every run, the six skew runs among them.
+when the ECO configuration gives SIGNOFF PASS and every own check passes on it. Of the ECO's own
+checks, the floorplan check fails on starting utilization: the patched RTL synthesizes to 55.61% of
+the release's locked core, against 52 +-2%, so the block is not signed off.
 
-The revised ECO took three runs on run 030's release database. Run 031 placed each new cell at the
-centre of its pins, and detailed routing did not converge in the piles of new cells east of the
-tables ([runs/031-eco1-load-split.rst](runs/031-eco1-load-split.rst)). Run 032 spread the new
-cells by global placement with the released cells held and routed clean, but its netlist patch had
-taken near-constant nets of the release for new logic, so equivalence, the RTL comparison and the
-gate-level bench failed ([runs/032-eco1-spread.rst](runs/032-eco1-spread.rst)). Run 033 reuses a
-routed net only where it reads the same registers and ports, names nets over 65,536 patterns with
-word bounds and carry runs, and swaps the buffers of overloaded clock leaves to SLVT
-([runs/033-eco1-patch-proof.rst](runs/033-eco1-patch-proof.rst)). Its ECO configuration gives `SIGNOFF PASS
-sogamoso_dfe_eco1: 30 passed` (setup +3.7 ps, hold +5.3 ps). Of the ECO's own checks, the floorplan
-check fails on starting utilization: the patched RTL synthesizes to 55.67% of the release's locked
-core, against 52 +-2%, so the block is not signed off. The release database is run 030's and the
-ECO was made on it in a clone; a clean `make signoff` of this commit has not been run.
-
-Run 027 is `make signoff` on a fresh clone of 33cafbc on a new machine, with nothing copied in.
-It rebuilt the release database from RTL to GDS, exactly as run 023, and made the ECO on it. The
-ECO's SLVT swap step extracted parasitics before it wrote the database back, which took the
-patches out of every routed wire, so routing, drc, lvs and the rerouted-net goal failed. Run 028
-made the ECO again on run 027's release database with the extraction in a session of its own,
-and every check of the ECO configuration passed. Run 029, `make signoff` from an empty build
-folder with the fixed ECO scripts, rebuilt both databases equal to those of runs 027 and 028 and
-gave the release SIGNOFF PASS. Its ECO sign-off still read the four ECO pending rows that run 028
-showed to be stale, and failed only on them. The records are
-[runs/027-release-1.1.rst](runs/027-release-1.1.rst) and
-[runs/028-eco1-patches-kept.rst](runs/028-eco1-patches-kept.rst) and
-[runs/029-release-1.1-rebuild.rst](runs/029-release-1.1-rebuild.rst). Run 030 rebuilt the release
-from an empty build folder on a new machine, equal to runs 023, 027 and 029 (`SIGNOFF PASS
-sogamoso_dfe: 29 passed`, lock included), and tried the revised ECO on it
-([runs/030-eco1-skew-statistic.rst](runs/030-eco1-skew-statistic.rst)). The views of release 1.0 are in
-[views/](views/) and those of release 1.1 in [views/eco1/](views/eco1/).
+Run 034 rebuilt the release from an empty build folder on a new machine, equal to run 022's
+database, and run 035 made ECO 1 on it in the same clone
+([runs/034-release-rebuild.rst](runs/034-release-rebuild.rst),
+[runs/035-eco1-revision.rst](runs/035-eco1-revision.rst)). The flow steps of both ran at commits
+780624c to 209e12a, whose release inputs equal those of 4287cf7. After the route, the ECO's fill
+moved from `eco_route.tcl` into the start of the Vt step, which ran again from the routed database.
+A clean `make signoff` of this commit has not been run. The earlier builds of release 1.1 and their
+runs are recorded in runs/ (runs 024 to 033). The views of release 1.0 are in [views/](views/) and
+those of release 1.1 in [views/eco1/](views/eco1/). Both configurations read the same shift SDC, so
+the release's shift views were written again from run 034's database.
 
 ## RTL freeze
 
 The RTL is frozen at commit a11abf6, the RTL of every run from 008 on. Each run that reached GDS
-(runs 015 and 019 to 030) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
+(runs 015, 019 to 030, 034 and 035) has a die of 216.432 x 135.270 um (aspect 1.600, 29,277 um2, inside the
 locked outline goal) with the core at (3.456, 2.160) to (212.976, 133.110), 209.520 x 130.950 um.
 Later RTL changes go in as ECOs, and ECO 1 is the only one.
 
 ## Targets
 
-Figures are those of release 1.1 from run 033, ECO 1 of commit b8f6b95 on run 030's release
-database (`signoff` 1.6d, `-j 6 --record`, runs/signoff.csv, and the own checks of `make
-eco-own-checks` on the same database), with release 1.0's from runs 027 and 030 where they differ.
+Figures are those of release 1.1 from run 035, ECO 1 on run 034's release database (`signoff`
+1.6d, `-j 6 --record`, runs/signoff.csv, and the own checks of `make eco-own-checks` on the same
+database), with release 1.0's from run 034 (`signoff -j 2 --record`) where they differ.
 
 | target | limit | release 1.1 (ECO 1) | release 1.0 | from |
 |---|---|---|---|---|
 | throughput | at least 4.5 GS/s | 4.5045 GS/s | same | bench `workload`, `signoff` bench |
 | latency, converter port to `hist_data` | at most 20 core cycles | 16.94 cycles | same | bench `workload` |
-| setup, func | met at SS and FF | +3.7 ps at SS, +275.3 ps at FF | +1.6, +275.2 | `signoff` slack |
-| hold, func | met at SS and FF | +8.5 ps at SS, +5.3 ps at FF | +7.6, +4.7 | same |
-| setup, shift | met at SS and FF | +392.9 ps at SS, +643.9 ps at FF | +393.7, +644.3 | same |
-| hold, shift | met at SS and FF | +8.5 ps at SS, +5.3 ps at FF | +7.6, +4.7 | same |
+| setup, func | met at SS and FF | +3.4 ps at SS, +278.9 ps at FF | +1.6, +275.2 | `signoff` slack |
+| hold, func | met at SS and FF | +7.9 ps at SS, +4.9 ps at FF | +7.6, +4.7 | same |
+| setup, shift | met at SS and FF | +92.8 ps at SS, +333.0 ps at FF, `scan_en` to a clock gate against its 888 ps bound | +107.3, +343.9 | same |
+| hold, shift | met at SS and FF | +7.9 ps at SS, +4.9 ps at FF, the registers behind the clock gates included | +7.6, +4.7 | same |
 | slew, capacitance | Liberty and SDC limits | none over | same | `signoff` electrical |
-| hold buffers | under 10% of standard-cell area | 1,445, 0.90% of 11,746 um2 | 1,417, 0.97% of 10,645 um2 | `scripts/check_cells.py` (run by hand on run 033, because `check-final` stops at the floorplan check) |
-| SLVT share | at most 25% of cells | 15.3% of 88,551 | 15.6% of 79,338 | same |
-| `core_clk` insertion delay | at most 350 ps | 325.0 ps latest, 304.1 ps mean | 320.1, 300.5 | `scripts/check_clock_tree.tcl`, routed SPEF at SS |
-| skew outside the schedule | at most 80 ps | 51.9 ps | 47.7 ps | same |
-| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | worst member: tables +3.7 (mean -59.4), snapshot -0.6, gain ratio +9.1, LMS counters -9.7, pending updates -15.4 | tables +7.4, others within 10.1 | same |
+| hold buffers | under 10% of standard-cell area | 1,472, 0.91% of 11,905 um2 | 1,417, 0.97% of 10,645 um2 | `scripts/check_cells.py` (run by hand on run 035, because `check-final` stops at the floorplan check) |
+| SLVT share | at most 25% of cells | 15.2% of 90,492 | 15.6% of 79,338 | same |
+| `core_clk` insertion delay | at most 350 ps | 325.3 ps latest, 304.4 ps mean | 320.1, 300.5 | `scripts/check_clock_tree.tcl`, routed SPEF at SS |
+| skew outside the schedule | at most 80 ps | 52.2 ps | 47.7 ps | same |
+| schedule, every member within 20 ps | table RAMs -60 ps, others 0 | worst member: tables +3.4 (mean -59.8), snapshot -0.6, gain ratio +9.6, LMS counters -9.6, pending updates -16.0, skew coefficients +10.9, estimator sequence -14.6 | tables +7.5, others within 10.0; its schedule has no skew coefficient or estimator sequence group, which land at +11.3 and -11.6 | same |
 | static IR drop | 3% per rail | 1.75% VDD (12.2 mV); estimate, RAM power from Liberty and the specification's figures | 1.73% | `signoff` ir |
 | routing rules, DRC | clean | clean | same | `signoff` routing, drc |
 | LVS | clean | clean (metal traced to cell pins, the kit has no LVS deck) | same | `signoff` lvs |
 | antennas | clean | not checked: the kit's LEFs carry no antenna rules | same | `signoff` antenna |
 | die aspect, outline | 1.59 to 1.61, 28,980 to 29,570 um2 | 1.600, 29,277 um2 (216.432 x 135.270 um) | same | `signoff` goals |
-| starting utilization | 52% +-2 | 55.67% from the patched RTL's synthesis on the release's core (listed) | 51.97% | `scripts/check_floorplan.py` |
+| starting utilization | 52% +-2 | 55.61% from the patched RTL's synthesis on the release's core (listed) | 51.97% | `scripts/check_floorplan.py` |
 | M7 reservation | a third of the tracks, bands of at most 30 um | 33.4%, 4 bands of 17.47 um | same | `scripts/check_floorplan.py` |
 | scan chains | 16 chains, one domain each | 16 chains, all 8,360 scan flops, traced and shifted on the final netlist; 599 new flops off the chains (eco/eco1/off_scan.txt) | 16 chains, 8,360 flops | `tests/scan_shift`, `scripts/check_floorplan.py` |
-| cells | about 50,000 planned | 88,551 placed; the patched RTL synthesizes to 89,809, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size, `scripts/check_cells.py` |
+| cells | about 50,000 planned | 90,492 placed; the patched RTL synthesizes to 89,742, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size, `scripts/check_cells.py` |
 | register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
 | function on live returns | every coefficient tracked | `test=skew_live` passes for B and A at seeds 1 to 3 (22 of 22 ECO bench runs in run 033); over seeds 1 to 80, B passes 76 and A 51 (revised RTL, run 030's study) | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
 | bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | `signoff` mutants |
 | bench coverage | 90% of lines and branches | 98.9%, 94.8% | 98.8%, 94.6% | same |
 | gate-level bench | every run passes | 24 of 24 | same | `signoff` gatesim |
-| ECO size | the plan's goals | 12,316 cells added (goal 13,000), 3,103 removed (3,600), 42,400 nets rerouted (65,000) | | `signoff` frozen, goals |
-| hand-off views | LEF and Liberty for each mode at SS and FF, committed | written from run 033's database under views/eco1/, with hold-only views; 5 of 5 rebuilt equal | 5 of 5 rebuilt equal | `signoff` rebuilt |
+| ECO size | the plan's goals, set from the patch before routing | 17,917 cells added (goal 18,500), 6,763 removed (7,000), 56,689 nets rerouted (65,000) | | `signoff` frozen, goals |
+| hand-off views | LEF and Liberty for each mode at SS and FF, committed | written from run 035's database under views/eco1/, with hold-only views; 5 of 5 rebuilt equal | written from run 034's database; 5 of 5 rebuilt equal | `signoff` rebuilt |
 
 ## Open
 
@@ -119,10 +98,10 @@ These stand in signoff/pending. For the release 1.0 configuration, whose RTL sta
 For the ECO 1 configuration:
 
 - `eco1_utilization`: the floorplan check of the ECO's own checks reads a starting utilization of
-  55.67% (11,061 um2 synthesized from the patched RTL and 4,213 um2 of macros on the 27,437 um2
+  55.61% (11,044 um2 synthesized from the patched RTL and 4,213 um2 of macros on the 27,437 um2
   core), against 52 +-2%. The release reads 51.97%. The ECO keeps the release's locked outline and
   core, and its new logic adds about 1,000 um2, so only a new floorplan would meet the figure.
-  Sign-off of the ECO configuration passes (run 033).
+  Sign-off of the ECO configuration passes (run 035).
 
 Known differences from the specification's figures:
 
@@ -140,8 +119,8 @@ Other open items:
 - The ordinary Liberty views read hold at the block's edge up to 42 ps (SS) and 21 ps (FF) better
   than flat timing, because the model writer gives each output one arc, from its latest path. The
   hold-only views under views/hold/ (release 1.0) and views/eco1/hold/ (release 1.1) move every
-  arc to the earliest path and read hold within 0.1 ps of flat timing (`views-read-hold`, run
-  025's database, which run 027 rebuilt with equal views); setup read through them is optimistic.
+  arc to the earliest path and read hold within 0.1 ps of flat timing (`views-read-hold` on the
+  databases of runs 034 and 035); setup read through them is optimistic.
 - The interface asks for `core_rst_n` low for at least 2 `cfg_clk` cycles minus 2 core cycles
   (design review ECO-13). The project's bench does not test the bound. A scratch bench of the
   port's logic ran 1,062,560 cases around it, and the `register_port` test drives one pulse
@@ -154,9 +133,9 @@ Other open items:
 - The ECO's netlist patch matches nets by simulation. Equal values are no proof, and a match
   that differs in rarer states than its 65,536 patterns reach is found only by sign-off's
   equivalence check, as in run 033's first patches.
-- The ECO's SLVT step of run 033 ran twice on one routed database: the setup swaps first, and
-  then the clock leaf swaps and a second setup pass, which swapped nothing. A clean `make eco`
-  runs both in one step and may swap other cells.
+- The ECO's Vt step moves a leaf buffer by one Vt step, a few ps. In run 035 the pending updates
+  (-16.0 ps) and the estimator's sequence registers (-14.6 ps) stay beyond its 12 ps guard band,
+  inside the 20 ps tolerance.
 
 ## Known weaknesses
 
@@ -193,8 +172,16 @@ Other open items:
   cleared by the reset (`signoff --only mutants`: 28 of 30 and 19 of 20 caught). That reset pulse
   is legal only where two `cfg_clk` periods are at most 2.25 core periods, so the run at the
   nominal clocks skips the check with a note.
-- The bench's tied-count and MIN_HITS patterns were placed with the mutants in mind, and MIN_HITS
-  is tested at 0 and 1 only.
+- The bench's tied-count and MIN_HITS patterns were placed with the mutants in mind. MIN_HITS is
+  tested at 0 and 1, and at 8, 9, 16 and 17 with full windows (`test=estimator_window`).
+- The bench's exact scoreboard leaves out fields that pair with a sample from before a start, so
+  only `test=align_restart` checks their flags. The `corr_lane` unit bench passes with and without
+  the over-range gating of a cycle without a valid word.
+- With `ALIGN` > 0 the first pairs after a start can enter the gain and offset overlap window with
+  B's zero sample from before the start, which has no edge mark, and push each accumulator by at
+  most `ALIGN` steps (doc/plan.rst, Gain ratio and B offset).
+- `test=align` fails at a core period of 25 ns ("table write changed no compared output field").
+  It is not in the run list, which runs it at 0.888 ns only.
 - The scan shift simulation runs all clocks in phase. A link between clock domains is caught by
   the chain trace's clock comparison only. 330 of the 8,360 captured bits are unknown in
   simulation and are checked as unknown.
