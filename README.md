@@ -79,7 +79,7 @@ database), with release 1.0's from run 034 (`signoff -j 2 --record`) where they 
 | scan chains | 16 chains, one domain each | 16 chains, all 8,360 scan flops, traced and shifted on the final netlist; 599 new flops off the chains (eco/eco1/off_scan.txt) | 16 chains, 8,360 flops | `tests/scan_shift`, `scripts/check_floorplan.py` |
 | cells | about 50,000 planned | 90,492 placed; the patched RTL synthesizes to 89,742, the reference for equivalence | 81,528 synthesized, 79,338 placed | `signoff` size, `scripts/check_cells.py` |
 | register port, reset of either domain | any clock ratio | `register_port` passes at core 0.888, 25, 30 and 100 ns with `cfg_clk` at 8 ns, and with `cfg_clk` at 0.5 and 2 ns | fails at 30 ns (listed) | `make eco-bench`, `signoff` bench |
-| function on live returns | every coefficient tracked | `test=skew_live` passes for B and A at seeds 1 to 3 (22 of 22 ECO bench runs in run 033); over seeds 1 to 80, B passes 76 and A 51 (revised RTL, run 030's study) | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
+| function on live returns | every coefficient tracked | `test=skew_live` passes for B and A at seeds 1 to 3 (24 of 24 ECO bench runs in run 035); over seeds 1 to 80, B passes 71 and A 54 (run 035's bench build; 76 and 51 before the window repair) | B's and A's miss (listed) | `make eco-bench`, `scripts/skew_live_seeds.sh` |
 | bench mutants | 85% of all, 70% in control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | `signoff` mutants |
 | bench coverage | 90% of lines and branches | 98.9%, 94.8% | 98.8%, 94.6% | same |
 | gate-level bench | every run passes | 24 of 24 | same | `signoff` gatesim |
@@ -140,9 +140,9 @@ Other open items:
 ## Known weaknesses
 
 - With the revised ECO's skew statistic, a coefficient still steps once out of its band just after
-  entering it at some seeds of `test=skew_live`: B's for a lag of 0.1 sample at 4 of seeds 1 to
-  80, A's for a lag of 0.05 sample at 29 (`scripts/skew_live_seeds.sh`, this commit). Seeds 1 to 3,
-  the bench's, pass. The reference model gives 37 and 30 of 40 scenes (`model/skew_edge_study.py`).
+  entering it at some seeds of `test=skew_live`: B's for a lag of 0.1 sample at 9 of seeds 1 to
+  80, A's for a lag of 0.05 sample at 26 (`scripts/skew_live_seeds.sh` on the RTL of run 035; 4 and
+  29 before the windows counted their last word). Seeds 1 to 3, the bench's, pass. The reference model gives 37 and 30 of 40 scenes (`model/skew_edge_study.py`).
 - The cubic residual responds weakly to skew spread smoothly over neighbouring sub-ADCs: with the
   scratch model and decisions on pairs of windows, a once-round pattern tracked in 10 of 20
   scenes (design review ECO-17). The tracking figures hold for a lone late sub-ADC.
