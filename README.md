@@ -129,7 +129,7 @@ Other open items:
 - Capture cycles in scan mode are timed in neither mode, and there are no ATPG patterns.
 - Figures that rest on the RAMs' typical-only Liberty views are estimates, and so are power and
   IR drop, which take the RAMs' power from Liberty and the specification's figures.
-- CI passed in 17 minutes on a clean clone of commit d964deb with an empty HOME. CI's placement leaves out `repair_design`, which took 10 minutes.
+- CI passed in 11 minutes on a clean clone of commit faf598a with an empty HOME. CI's placement leaves out `repair_design`, which took 10 minutes.
 - The ECO's netlist patch matches nets by simulation. Equal values are no proof, and a match
   that differs in rarer states than its 65,536 patterns reach is found only by sign-off's
   equivalence check, as in run 033's first patches.
